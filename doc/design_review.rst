@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it. A second set of cases was worked
+through the plan and the requirements later. Each row gives the failing case, its severity, the fix now in the
+design, and the bench run or flow run that covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A page of 4,096 rows fills a result page of 2,048 at once, and a page of 2,049 rows leaves one result in the
+       second page, so whole-page release stalls the next page for up to 259 cycles.
+     - high
+     - The four result macros form one 256-bit memory of 256 words, used as a circular buffer and freed word by
+       word. Words are written on even cycles and read on odd ones.
+     - ``rows``: pages of 4,096 and of 2,049 rows, each held to 520 cycles a page
+   * - R2
+     - The last row of a column chunk closes only on the column's next repetition-0 level, which never comes.
+     - high
+     - ``lvl_end`` on the last page of a chunk closes the open row at every depth and clears the context.
+     - ``short``: chunks ending at every depth, with an empty and a null last row
+   * - R3
+     - With the core clock gated, the request synchronizer of the crossing gets no edge and an AHB access hangs.
+     - high
+     - The request and fabric-reset synchronizers sit ahead of the root gate and feed the registered wake flag.
+     - ``config``: access after a long idle; ``fabric_reset``: reset pulse during idle
+   * - R4
+     - A synchronously reset ready flop stays high for up to a cycle into a reset, and a gated fabric clock held
+       ``ahb_hreadyout`` low after reset.
+     - high
+     - ``lvl_ready``, ``val_ready`` and ``res_valid`` are ANDed with the asynchronously asserted reset.
+       ``ahb_hreadyout`` is reset to 1 and the fabric clock is never gated.
+     - ``core_reset`` and ``fabric_reset``, with assertions that no transfer completes in reset
+   * - R5
+     - A per-depth carry that does not pass a closing inner list to its parent in the same cycle loses the value of
+       an inner list that straddles two beats.
+     - medium
+     - The carry update is a cascade from depth D to depth 1 in one cycle, ending in the count add at depth 1.
+     - ``short``: the row ``[[5,1,1],[5]]`` split at every depth, and the model
+   * - R6
+     - The kit's SRAM models OR each write into the old word and start at X.
+     - medium
+     - The project has its own plain-write models with the LEF's pins.
+     - ``config``: bitmap rewrite that clears a bit, reuse of each level-buffer page; four-state run
+   * - R7
+     - A port straight into the root gate's enable has about 550 ps less the insertion delay.
+     - medium
+     - A wake flag ahead of the gate is registered from the valids; ready outputs are low while the core sleeps.
+     - placed timing of the gate enable at SS; ``config``: first beat after sleep
+   * - R8
+     - A leaf gate in front of the value port registers puts them outside the port-skew window.
+     - medium
+     - Port registers of an interface sit behind the root gate only, at one gating depth.
+     - sign-off clock check and the port-skew figure after the clock tree
+   * - R9
+     - The cell and density budgets left out hold buffers and padding.
+     - medium
+     - The budgets include the hold, scan and repair buffers and the padding, and ``TERMS`` is set from the placed
+       count.
+     - trial placement cell count and density in runs/
+   * - R10
+     - The trunk-layer rule was applied only below the root gate, while the port-to-gate net started on M4.
+     - medium
+     - ``clk`` and ``hclk`` enter on M6, and the trunk layers apply from the port.
+     - trunk-layer rule check from the clock ports
+   * - R11
+     - A 0.5 ns core reset during a pending write lets the core perform the write twice.
+     - medium
+     - Each reset is stretched after release (12 core cycles, 4 fabric cycles) beyond the other side's
+       observe-and-clear time, and the crossing is reset by the stretched resets.
+     - ``reset_pulse``: 0.5 ns pulse of each reset against a pending read and a pending write
+   * - R12
+     - An outline width off the reserved-track pitch moves a mirrored copy's reserved M7 tracks off the chip grid.
+     - low
+     - The outline width keeps the reserved-track pattern in both orientations.
+     - floorplan check of the reserved-track pattern
+   * - S1
+     - A depth-1 column whose last page has 16 levels all at repetition 0 and ``lvl_end`` closes nine rows in its
+       second beat, but the packer takes eight a cycle.
+     - high
+     - The row closed by ``lvl_end`` gets a flush beat of its own after the page's last beat, issued with its own
+       credit.
+     - ``short``: the nine-results case
+   * - S2
+     - An AHB write in the first cycle after ``hresetn`` rises is answered OKAY while the subordinate is still in its
+       stretched reset, and is lost.
+     - high
+     - The address-phase capture and ``ahb_hreadyout`` are reset straight from ``hresetn``. The transfer is taken
+       and its data phase waits until the stretch ends.
+     - ``fabric_reset``: write in the first cycle after reset
+   * - S3
+     - A table write by the host and a term load meet on the single-port predicate table.
+     - medium
+     - The table's port is arbitrated. A host access waits while a load uses it.
+     - ``config``: table writes during another column's term load
+   * - S4
+     - After a core reset in mid-traffic the page decoder resumes within a page, and every later page pairs levels
+       with another page's values.
+     - medium
+     - The specification requires the decoder to restart both streams at the first beat of the same page after a
+       core reset.
+     - ``core_reset``: restart after a reset in mid-traffic
+   * - S5
+     - A 16-bit count leaves no code for a null row, and null elements had no rule.
+     - medium
+     - ``0xFFFF`` is null and counts saturate at ``0xFFFE``. A null element or null inner list counts as false in
+       its parent, so it is never counted.
+     - model and ``short``, ``workload``

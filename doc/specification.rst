@@ -1,0 +1,266 @@
+Specification
+=============
+
+Tulle-NPE is the predicate evaluator of one scan pipeline of the columnar scan accelerator. It is hardened once as
+the flat block ``tulle_npe`` on ASAP7 and placed sixteen times. What it does at its ports is given in
+:doc:`interface`. This chapter gives how it is built: the units, their pipeline and interfaces, the clocks and
+resets, the memories, the floorplan and the budgets.
+
+Units
+-----
+
+The core pipeline never stalls after issue. The value aligner is the single issue point. It issues a beat only when
+the beat's levels are in the level buffer, its values are in the staging window, the page's terms are loaded and the
+result path holds a credit for it. Every later stage carries a valid bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - module
+     - contents
+   * - level path
+     - ``npe_level_path``
+     - level ingress, level buffer (four ``fakeram_256x64``), value staging and aligner, page contexts
+   * - term table
+     - ``npe_term_table``
+     - predicate table (three ``fakeram_32x46``), two term sets
+   * - lanes
+     - ``npe_lane_array``
+     - eight predicate lanes, each with ``TERMS`` range terms and its own bitmap copy (one ``fakeram_256x64``)
+   * - reducer
+     - ``npe_reducer``
+     - segmented reduction at four depths, column contexts
+   * - result path
+     - ``npe_result_path``
+     - packer, result FIFO (four ``fakeram_256x64``), descriptors, drain
+   * - control
+     - ``npe_control``
+     - clock and reset control, AHB-Lite subordinate, crossing, configuration registers
+
+The top ``tulle_npe`` holds these blocks and nothing else but the reset gating of the three handshake outputs and the
+tie of ``scan_out``. Its instances are ``u_level_path``, ``u_term_table``, ``u_lanes``, ``u_reducer``,
+``u_result_path`` and ``u_control``. SRAMs sit behind ``npe_sram_256x64`` and ``npe_sram_32x46``, whose macro
+instance is ``u_macro``. The parameter ``TERMS`` (2 to 4, default 4) sets the number of range terms in each lane.
+
+Types shared between blocks are in ``npe_pkg``: ``column_cfg_t`` (a column's registers, decoded), ``page_ctx_t``
+(a page's column, ``lvl_end`` flag and copy of its column's registers), ``term_entry_t`` (a predicate-table entry as
+stored), ``term_t`` (a term with its bounds turned into unsigned compare keys), ``beat_ctl_t`` (the control part of
+an issued beat), ``bitmap_access_t`` and ``row_beat_t``.
+
+Pipeline
+--------
+
+A beat passes these stages: level buffer read, null mask and prefix count, window rotation, expansion crossbar
+(issue), lane stages with the bitmap read beside them, the reducer's local stages and its carry stage, the packer,
+and the result FIFO write. From issue to the FIFO write is about fifteen cycles.
+
+An issued beat (``beat_ctl_t``) carries the page-context slot (``page``), ``first`` and ``last`` flags, and for each
+of its eight slots a valid bit, a present bit (non-null value), the repetition and definition levels after the clamp
+of :doc:`interface`, and the value steered into the slot (zero when absent). The beat that ends a page with ``lvl_end``
+is followed by a flush beat (``flush`` = 1, no valid slot), which closes the open row. The flush beat is then the
+page's ``last`` beat. Reserving a cycle for it keeps a beat to at most eight results, where a full beat of new rows
+and the closing of the chunk would otherwise give nine.
+
+Two page contexts are held, so at most two pages are in the pipeline at once. A context slot, and the term set of
+the same index, is reused only after the result path has retired the page that used it.
+
+Block interfaces
+----------------
+
+All of the core blocks run on the gated core clock ``clk_core`` from ``npe_control`` and take its synchronous
+reset ``core_reset`` (active high, stretched). Pulses last one cycle. A request held high waits for its pulse.
+
+``npe_level_path``
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - description
+   * - ``lvl_*``, ``val_*``
+     - in
+     - the stream ports, ready excepted
+   * - ``lvl_ready_q``, ``val_ready_q``
+     - out
+     - ready flops; a ready flop may rise only while ``ready_enable`` is high
+   * - ``ready_enable``
+     - in
+     - from ``npe_control``; low when the core is about to stop its clock
+   * - ``column_cfg[7:0]``
+     - in
+     - the columns' registers
+   * - ``load_req``, ``load_page``, ``load_column``
+     - out
+     - load the column's four terms into term set ``load_page``; held until ``load_done``
+   * - ``load_done``
+     - in
+     - pulse, the term set is loaded
+   * - ``issue``, ``issue_last``
+     - out
+     - pulse for each beat issued, and whether it is a page's last beat
+   * - ``credit``
+     - in
+     - one more beat may be issued in this cycle
+   * - ``retire_valid``, ``retire_page``
+     - in
+     - pulse, the page in context slot ``retire_page`` has left the reducer
+   * - ``bm_req``, ``bm_write``, ``bm_addr[7:0]``, ``bm_wdata[63:0]``
+     - in
+     - bitmap access; held until ``bm_grant``
+   * - ``bm_grant``
+     - out
+     - pulse, the access is placed in a cycle without a beat
+   * - ``beat``, ``value[7:0][63:0]``, ``bm_access``
+     - out
+     - the issued beat with its slot values, and a bitmap access that travels in a cycle without a beat
+   * - ``page_ctx[1:0]``
+     - out
+     - the two page contexts
+   * - ``err_underrun``, ``err_overrun``, ``err_level_range``, ``err_column_change``, ``err_page_overflow``
+     - out
+     - error pulses
+   * - ``busy``
+     - out
+     - a page, value or beat is held or in flight
+
+``npe_term_table``
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - description
+   * - ``load_req``, ``load_page``, ``load_column``, ``load_done``
+     - in, out
+     - as above; entries 4c to 4c+3 are read, turned into ``term_t`` and written to set ``load_page``
+   * - ``terms[1:0][3:0]``
+     - out
+     - the two term sets
+   * - ``pt_req``, ``pt_write``, ``pt_index[4:0]``, ``pt_wdata``
+     - in
+     - table access from the registers (``term_entry_t``); held until ``pt_done``; waits while a load uses the port
+   * - ``pt_done``, ``pt_rdata``
+     - out
+     - pulse, and the entry read
+
+``npe_lane_array``
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - description
+   * - ``beat_in``, ``value_in[7:0][63:0]``, ``bm_access``
+     - in
+     - from the level path
+   * - ``terms``, ``page_ctx``
+     - in
+     - selected by the beat's ``page``
+   * - ``beat_out``, ``match_out[7:0]``
+     - out
+     - the beat delayed by the lane latency, and a match bit for each slot
+   * - ``bm_done``, ``bm_rdata[63:0]``
+     - out
+     - pulse when a bitmap access has been made in all eight copies; read data from lane 0
+
+``npe_reducer``
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - description
+   * - ``beat_in``, ``match_in[7:0]``, ``page_ctx``
+     - in
+     - from the lanes
+   * - ``rows_out``
+     - out
+     - ``row_beat_t``: for each slot whether a row closed there and its result, in row order; the flush beat's
+       result is in slot 0
+   * - ``busy``
+     - out
+     - a beat in flight
+
+``npe_result_path``
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - description
+   * - ``rows_in``
+     - in
+     - from the reducer
+   * - ``issue``, ``issue_last``, ``credit``
+     - in, in, out
+     - credit covers every beat issued and not yet absorbed, page ends and new pages included
+   * - ``retire_valid``, ``retire_page``
+     - out
+     - as above
+   * - ``res_valid_q``, ``res_ready``, ``res_data``, ``res_count``, ``res_column``, ``res_last``
+     - out, in, out
+     - the result stream, valid from a flop
+   * - ``busy``
+     - out
+     - a result held or in flight
+
+``npe_control``
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - description
+   * - ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``test_mode``, ``ahb_*``
+     - in, out
+     - the ports
+   * - ``lvl_valid``, ``val_valid``, ``busy``
+     - in
+     - wake terms
+   * - ``clk_core``, ``core_reset``, ``core_rst_n``, ``ready_enable``
+     - out
+     - gated core clock, stretched synchronous reset, synchronizer output (asynchronous assertion) for the
+       handshake outputs, ready permission
+   * - ``column_cfg[7:0]``, ``pt_*``, ``bm_*``
+     - out, in
+     - registers and memory accesses as above
+   * - error pulses
+     - in
+     - set the sticky bits
+
+Clocks and resets
+-----------------
+
+``clk`` passes one root clock gate (``npe_clock_gate``, an ICG whose test enable is ``test_mode``) next to its
+port. The wake flag, the synchronizers of the configuration request and of the fabric reset, and the core reset
+synchronizer and stretch counter are clocked ahead of the gate. The wake flag is registered from ``lvl_valid``,
+``val_valid``, a pending configuration request, the synchronized fabric reset, ``busy``, any ready flop being high,
+and the core reset with two edges after it. ``ready_enable`` is the OR of ``lvl_valid``, ``val_valid`` and ``busy``,
+all of which also wake the core, so a ready flop can be high only while the next edge reaches it.
+
+``hclk`` has no gate. The AHB-Lite address phase capture and ``ahb_hreadyout`` are reset straight from ``hresetn``
+so that a transfer in the first cycle after it is taken. The rest of the fabric side uses its stretched reset. The
+crossing is a toggle request with held data from fabric to core and a toggle acknowledge with held read data back,
+each through a two-flop synchronizer. Each side clears its handshake state while the other side's reset,
+synchronized into its own domain, is asserted, and the stretch of each reset outlasts the other side's
+synchronizer, so a short reset pulse cannot replay an access.
+
+Memories
+--------
+
+Every SRAM is single-port. The level buffer holds two pages of 512 words; the page that fills is written by the
+ingress while the other is read by the aligner. Each lane has its own 16,384-bit bitmap copy, written by broadcast in
+a cycle without a beat. The result FIFO is one 256-bit memory of 256 words, written on even cycles and read on odd
+cycles, and freed word by word. The predicate table holds 32 entries of 138 bits across three 46-bit macros.
+
+Reads take two cycles: the request stands in cycle t, from a register, and the data is in a register in cycle t+2.
+
+The kit's behavioral models OR each write into the old word, so the project has its own plain-write models of both
+macros, with the pins and names of the LEF, for RTL and netlist simulation.
