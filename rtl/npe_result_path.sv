@@ -1,0 +1,169 @@
+module npe_result_path (
+  input  logic               clk,
+  input  logic               reset,
+  input  npe_pkg::row_beat_t rows_in,
+  input  logic               issue,
+  input  logic               issue_last,
+  output logic               credit,
+  output logic               retire_valid,
+  output logic               retire_page,
+  output logic               res_valid_q,
+  input  logic               res_ready,
+  output logic [127:0]       res_data,
+  output logic [3:0]         res_count,
+  output logic [2:0]         res_column,
+  output logic               res_last,
+  output logic               busy
+);
+
+  import npe_pkg::*;
+
+  localparam int PAGES = 8;
+  localparam int SPACE = 16 * RESULT_WORDS;
+  localparam logic [2:0] DEBT_LIMIT = 3'd2;
+
+  // write and read phases
+  logic phase_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      phase_q <= 1'b0;
+    end else begin
+      phase_q <= !phase_q;
+    end
+  end
+
+  logic         push;
+  logic [255:0] push_data;
+  logic [2:0]   push_column;
+  logic         push_last;
+  logic [4:0]   push_count;
+  logic         absorb;
+  logic [3:0]   absorb_count;
+  logic         refund_valid;
+  logic [9:0]   refund;
+  logic         pop;
+  logic         page_done;
+  logic [8:0]   write_pointer;
+  logic [8:0]   read_pointer;
+  logic [255:0] read_data;
+  logic         drain_busy;
+
+  npe_packer u_packer (
+    .clk         (clk),
+    .reset       (reset),
+    .rows_in     (rows_in),
+    .write_turn  (phase_q),
+    .push        (push),
+    .push_data   (push_data),
+    .push_column (push_column),
+    .push_last   (push_last),
+    .push_count  (push_count),
+    .absorb      (absorb),
+    .absorb_count(absorb_count),
+    .refund_valid(refund_valid),
+    .refund      (refund),
+    .retire_valid(retire_valid),
+    .retire_page (retire_page)
+  );
+
+  npe_result_fifo u_result_fifo (
+    .clk          (clk),
+    .reset        (reset),
+    .push         (push),
+    .push_data    (push_data),
+    .pop          (pop),
+    .write_pointer(write_pointer),
+    .read_pointer (read_pointer),
+    .read_data    (read_data)
+  );
+
+  npe_result_drain #(
+    .PAGES(PAGES)
+  ) u_drain (
+    .clk          (clk),
+    .reset        (reset),
+    .read_turn    (!phase_q),
+    .push         (push),
+    .push_column  (push_column),
+    .push_last    (push_last),
+    .push_count   (push_count),
+    .write_pointer(write_pointer),
+    .read_pointer (read_pointer),
+    .read_data    (read_data),
+    .pop          (pop),
+    .page_done    (page_done),
+    .res_valid_q  (res_valid_q),
+    .res_ready    (res_ready),
+    .res_data     (res_data),
+    .res_count    (res_count),
+    .res_column   (res_column),
+    .res_last     (res_last),
+    .busy         (drain_busy)
+  );
+
+  // credit
+  // FIFO space is counted in results: eight for every beat in flight, returned as it arrives with fewer, and one
+  // word for every page until its last word is written. Write slots are counted in half words against one a
+  // cycle, charged a beat each plus the rounding of an odd page, and the packer returns what its pages did not use.
+  logic        page_open_q;
+  logic        page_odd_q;
+  logic [12:0] space_used_q;
+  logic [2:0]  slot_debt_q;
+  logic [3:0]  pages_q;
+
+  logic        page_first;
+  logic [4:0]  space_cost;
+  logic [3:0]  space_return;
+  logic [4:0]  space_trim;
+  logic [4:0]  space_free;
+  logic [1:0]  slot_cost;
+  logic [9:0]  slot_return;
+  logic        page_open_next;
+  logic [12:0] space_used_next;
+  logic [10:0] debt_sum;
+  logic [10:0] debt_cut;
+  logic [2:0]  slot_debt_next;
+  logic [3:0]  pages_next;
+  logic [3:0]  pages_needed;
+
+  assign page_first = issue && !page_open_q;
+  assign space_cost = !issue ? 5'd0 : page_first ? 5'd24 : 5'd8;
+  assign space_return = absorb ? 4'd8 - absorb_count : 4'd0;
+  assign space_trim = (push && push_last) ? push_count : 5'd0;
+  assign space_free = pop ? 5'd16 : 5'd0;
+  assign space_used_next = space_used_q + {8'd0, space_cost} - {9'd0, space_return} - {8'd0, space_trim} - {8'd0, space_free};
+
+  assign slot_cost = !issue ? 2'd0 : (issue_last && !page_odd_q) ? 2'd2 : 2'd1;
+  assign slot_return = refund_valid ? refund : 10'd0;
+  assign debt_sum = {8'd0, slot_debt_q} + {9'd0, slot_cost};
+  assign debt_cut = {1'b0, slot_return} + 11'd1;
+  assign slot_debt_next = (debt_sum > debt_cut) ? 3'(debt_sum - debt_cut) : 3'd0;
+
+  assign page_open_next = issue ? !issue_last : page_open_q;
+  assign pages_next = pages_q + {3'd0, page_first} - {3'd0, page_done};
+  assign pages_needed = pages_next + {3'd0, !page_open_next};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      page_open_q <= 1'b0;
+      page_odd_q <= 1'b0;
+      space_used_q <= 13'd0;
+      slot_debt_q <= 3'd0;
+      pages_q <= 4'd0;
+      credit <= 1'b0;
+      busy <= 1'b0;
+    end else begin
+      page_open_q <= page_open_next;
+      if (issue) begin
+        page_odd_q <= !issue_last && !page_odd_q;
+      end
+      space_used_q <= space_used_next;
+      slot_debt_q <= slot_debt_next;
+      pages_q <= pages_next;
+      credit <= (space_used_next <= 13'(SPACE - 24)) && (slot_debt_next < DEBT_LIMIT) && (pages_needed <= 4'(PAGES));
+      busy <= (pages_next != 4'd0) || drain_busy;
+    end
+  end
+
+endmodule
