@@ -1,0 +1,26 @@
+# the tools behind synthesis, layout and pictures; nothing outside tools/ names them
+
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+VIEW_TOOL := openroad
+
+# warnings of a constraint that matches nothing: a missing port, pin, net, instance, clock or library cell, and
+# an exception left with an empty list
+UNMATCHED_CODES := STA-0349 STA-0351 STA-0354 STA-0361 STA-0363 STA-0366 STA-0471 STA-0473 STA-0138
+
+# synthesis: $(1) is the folder for the netlist and reports
+run_synthesis = mkdir -p $(1) && SYNTH_DIR=$(1) $(SYNTH_TOOL) tools/synth.tcl 2> $(1)/synth.log \
+  || { tail -20 $(1)/synth.log; exit 1; }
+
+# one layout stage: $(1) is the script, $(2) its log
+run_layout = $(LAYOUT_TOOL) -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null \
+  || { tail -30 $(2); exit 1; }; \
+  if grep -E '$(subst $(eval) ,|,$(UNMATCHED_CODES))' $(2); then \
+    echo "$(2): a constraint matches nothing"; exit 1; fi
+
+# the same, giving the tool's exit status alone
+layout_status = $(LAYOUT_TOOL) -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null
+
+# a picture of a DEF: $(1) the script, $(2) its log
+run_view = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null \
+  || { tail -30 $(2); exit 1; }
