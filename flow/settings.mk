@@ -1,0 +1,92 @@
+# design
+TOP := tulle_npe
+RTL_FILES ?= rtl/npe_pkg.sv $(filter-out rtl/npe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+SDC_HELPER_DIR := /opt/signoff
+BUILD := build/flow
+THREADS ?= 4
+
+# kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_TAGS := L R SL
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACROS := fakeram_256x64 fakeram_32x46
+MACRO_LEFS := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+corner_libs = $(foreach vt,LVT RVT SLVT,\
+  $(foreach group,AO_$(vt)_$(1)_nldm_211120 INVBUF_$(vt)_$(1)_nldm_220122 OA_$(vt)_$(1)_nldm_211120 \
+    SIMPLE_$(vt)_$(1)_nldm_211120,$(LIB_DIR)/asap7sc7p5t_$(group).lib.gz) \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SLOW_LIBS := $(call corner_libs,SS)
+FAST_LIBS := $(call corner_libs,FF)
+RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+TRACKS_TCL := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+SITE := asap7sc7p5t
+
+# cells kept out everywhere: the fractional drive strengths crowd the pins, and DFFHQx4 and DFFLQx4 have no scan twin
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*
+# delay cells, freed again in placement for hold repair
+HOLD_CELLS := HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*
+
+# synthesis
+SYNTH_EFFORT ?= medium
+SYNTH_DONT_USE := SDF*
+SLVT_MAX_PCT := 25
+
+# floorplan
+CORE_UTILIZATION := 52
+ASPECT := 1.5
+CORE_MARGIN := 2.16
+TRACK_GROUP := 4
+MACRO_HALO_X := 1.08
+MACRO_HALO_Y := 1.08
+PAIR_CHANNEL := 12.0
+MOUTH_DEPTH := 3.0
+TABLE_GAP := 4.32
+LEVEL_MACROS := *level*
+BITMAP_MACROS := *lane*
+RESULT_MACROS := *result*
+TABLE_MACROS := *term_table*
+PIN_LAYERS_SIDE := M4 M6
+PIN_LAYER_SOUTH := M5
+CLOCK_PIN_LAYER := M6
+SIGNAL_LAYERS := M2-M7
+
+# power grid
+SUPPLY_PIN_LAYERS := M8 M9
+M5_PITCH := 5.4
+M5_OFFSET := 0.3
+M6_PITCH := 5.4
+M6_OFFSET := 0.513
+M7_PITCH := 10.752
+M8_PITCH := 21.6
+M8_OFFSET := 4.0
+M9_PITCH := 21.504
+M9_OFFSET := 4.0
+TOP_STRAP_WIDTH := 1.6
+TOP_STRAP_SPACING := 2.0
+UPPER_LAYER_RESISTANCE := M8 8.4e-3 M9 8.9e-3
+
+# taps
+TAP_CELL := TAPCELL_ASAP7_75t_L
+TAP_DISTANCE := 25
+
+# scan
+CORE_CHAINS := 15
+FABRIC_CHAINS := 1
+
+# placement
+PLACE_DENSITY := 0.60
+PAD_MIN_PINS := 5
+PAD_SITES := 1
+MAX_FANOUT := 24
+PLACE_REPAIR_TIMING := 1
+
+# timing report
+TIMING_STAGE := detail_place
+
+# picture
+PICTURE_RESOLUTION := 0.15
