@@ -69,7 +69,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=rows",
+      "+test=short",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=reset_pulse",
+      "+test=config",
+      "+test=malformed",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
