@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is one run of the flow from synthesis. Setup is at SS in func mode and hold at FF, both with ideal clocks
+before the clock tree, and both rest on the typical-only SRAM views, so they are estimates. Area is the placed
+standard-cell area without taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - cells
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - :doc:`terms_trial` at ``TERMS`` = 4
+     - ``ad907e0`` with ``TERMS`` = 4
+     - detailed placement
+     - 67,987
+     - +41.0
+     - 0
+     - -6.5
+     - not routed
+     - not routed
+     - 9,650
+   * - :doc:`terms_trial` at ``TERMS`` = 3
+     - ``ad907e0`` with ``TERMS`` = 3
+     - detailed placement
+     - 61,568
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 8,943
+   * - :doc:`terms_trial` at ``TERMS`` = 2
+     - ``ad907e0``
+     - detailed placement
+     - 54,177
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 8,076
+   * - :doc:`outline`
+     - ``4a42f80``
+     - detailed placement
+     - 55,043
+     - +34.3
+     - 0
+     - -6.7
+     - not routed
+     - not routed
+     - 8,130
