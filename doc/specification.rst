@@ -41,7 +41,8 @@ result path holds a credit for it. Every later stage carries a valid bit.
 The top ``tulle_npe`` holds these blocks and nothing else but the reset gating of the three handshake outputs and the
 tie of ``scan_out``. Its instances are ``u_level_path``, ``u_term_table``, ``u_lanes``, ``u_reducer``,
 ``u_result_path`` and ``u_control``. SRAMs sit behind ``npe_sram_256x64`` and ``npe_sram_32x46``, whose macro
-instance is ``u_macro``. The parameter ``TERMS`` (2 to 4, default 4) sets the number of range terms in each lane.
+instance is ``u_macro``. The parameter ``TERMS`` sets the number of range terms in each lane. It may be 2 to 4 and
+is 2, the value whose trial placement came nearest the planned 50,000 cells.
 
 Types shared between blocks are in ``npe_pkg``: ``column_cfg_t`` (a column's registers, decoded), ``page_ctx_t``
 (a page's column, ``lvl_end`` flag and copy of its column's registers), ``term_entry_t`` (a predicate-table entry as
@@ -264,3 +265,84 @@ Reads take two cycles: the request stands in cycle t, from a register, and the d
 
 The kit's behavioral models OR each write into the old word, so the project has its own plain-write models of both
 macros, with the pins and names of the LEF, for RTL and netlist simulation.
+
+Floorplan
+---------
+
+Data flows from west to east. The outline is 210.976 um by 140.400 um (3:2, long east-west) with a core margin of
+2.16 um. Its width is twice the M7 track offset plus 824 groups of four M7 tracks (0.256 um a group), so that a
+mirrored copy keeps every fourth M7 track, counted from its origin, on the chip's grid. The width is the smallest
+such value at which the standard-cell area of the scan-inserted netlist is 52% of the core area less the macros and
+their halos.
+
+The sixteen ``fakeram_256x64`` macros stand upright in a north row along the top of the core and a south row along
+its bottom. From west to east each row holds a level-buffer pair, two bitmap pairs and a result-FIFO pair. The two
+macros of a pair turn their pin edges (all pins are on the macro's west edge, on M4) into a shared channel of 12 um,
+so the western macro of each pair is mirrored (MY) and the eastern one is R0. The channel holds each macro's
+interface registers, their hold buffers and, for bitmaps, the bit select. Pairs turn their pinless backs to each
+other across a gap of 8.28 um. Soft blockages 3 um deep keep band logic out of each channel's mouth. The three
+``fakeram_32x46`` macros of the predicate table sit side by side at the centre of the band between the rows. Every
+macro has a halo of 1.08 um.
+
+The level-buffer pages are the pairs at the west end and the result FIFO the pairs at the east end. Lanes 0 to 3 read
+the northern bitmaps and lanes 4 to 7 the southern ones. The macros are found by their master and instance names,
+so the floorplan script holds no list of instances.
+
+Level and value ports are spread along the west edge on M4 and M6, and result and AHB-Lite ports along the east
+edge. ``clk`` enters on M6 at the middle of the west edge, next to ``lvl_valid`` and ``val_valid`` and the root clock
+gate; ``hclk`` enters on M6 on the east edge. The test ports are on the south edge on M5.
+
+Power grid and routing rules
+----------------------------
+
+M1 and M2 rails follow the rows. M5 and M6 straps cover the core and the macros, M5 reaching the macros' M4 supply
+pins. M7 straps join M6 to M8. VDD and VSS straps on M8 and M9 cross the block and are its supply pins. Signals use
+M1 to M7 and never M8 or M9.
+
+Every fourth M7 track, counted from the block origin, is blocked over the full height before any routing, for supply
+vias as well as signals, so the M7 straps sit between reserved tracks. Every standard cell with five or more signal
+pins gets one site of placement padding on each side, which covers the scan flops and most complex gates.
+
+Scan
+----
+
+Flops are swapped to scan flops after the floorplan and stitched by location after global placement into sixteen
+chains: fifteen balanced chains on ``clk`` and one on ``hclk``. The reset synchronizer and stretch flops, which use
+asynchronous-reset cells, stay out of the chains, and no chain ends on a synchronizer's first stage. ASAP7 scan flops
+have an inverted output only, so the data inverts at every flop of a chain. ``scan_en`` gets its own buffer tree.
+``scan_out`` is tied low in the RTL until stitching.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+   * - register to register
+     - 1,000 ps less 30 ps of setup uncertainty, 5% late derate and about 60 ps of flop overhead leaves about 850 ps
+       of logic and wire at SS
+   * - page-decoder inputs
+     - 1,000 ps less the 400 ps input delay leaves 600 ps from the port to the first register, which stands at the
+       west edge
+   * - result outputs
+     - 1,000 ps less the 450 ps output delay leaves 550 ps from the last register, which stands at the east edge
+   * - AHB-Lite
+     - 2,500 ps less 1,000 ps each way leaves 1,500 ps inside the block on the fabric clock
+   * - bitmap read
+     - 218 ps of macro clock-to-output plus the 10% derate of the typical-only view, the 64:1 bit select and a short
+       wire, about 450 ps
+   * - hold
+     - 50 ps of macro hold at every corner and 8 ps of uncertainty against about 45 ps of flop clock-to-output at FF,
+       so every SRAM input needs hold buffers in its channel
+   * - root gate enable
+     - from the wake flop at the mean insertion M to the gate at the root, about 950 ps less M and the flop and wire
+       delay
+   * - throughput
+     - 4,096 levels at eight a cycle is 512 cycles, plus at most eight at a page switch
+   * - macro power
+     - 16 x 5 mW + 3 x 1 mW = 83 mW at full rate
+   * - static IR drop
+     - 2% of the supply on each rail, measured from the block's M8 and M9 pins; the chip grid's own drop adds to it
+       and is budgeted at the chip level
