@@ -33,8 +33,8 @@ Clocks and resets
 
 ``clk`` (1.0 GHz) and ``hclk`` (400 MHz) are asynchronous to each other and enter on M6, ``clk`` on the west edge and
 ``hclk`` on the east edge. The chip's clock trunk to each port must also stay on M5 and above. ``rst_n`` and
-``hresetn`` may be asserted at any time; ``hresetn`` must be released synchronously to ``hclk``, as AHB requires. In scan shift, ``test_mode`` and ``scan_en`` are 1 and both
-clock ports carry the 100 MHz scan clock.
+``hresetn`` may be asserted at any time; ``hresetn`` must be released synchronously to ``hclk``, as AHB requires.
+In scan shift, ``test_mode`` and ``scan_en`` are 1 and both clock ports carry the 100 MHz scan clock.
 
 Port timing
 -----------
