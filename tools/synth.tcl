@@ -28,7 +28,7 @@ if {[info exists ::env(SYNTH_PARAMETERS)]} {
 read_slang -top $::env(TOP) {*}$parameters {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(FUNC_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $build/stages
 
 report_results > $build/results.rpt
 report_estimate > $build/estimate.rpt

@@ -24,3 +24,16 @@ layout_status = $(LAYOUT_TOOL) -no_splash -threads $(THREADS) -exit -log $(2) $(
 # a picture of a DEF: $(1) the script, $(2) its log
 run_view = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null \
   || { tail -30 $(2); exit 1; }
+
+# simulation in four states: $(1) the file list, $(2) the top, $(3) the log
+SIM_TOOL := poppy
+run_four_state = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 > $(3) 2>&1
+
+# a netlist with the kit's cell models, which start from X, with their timing checks off
+run_netlist_sim = $(SIM_TOOL) sim -f $(1) --top $(2) -nospecify --seed 1 > $(3) 2>&1
+
+# equivalence of a netlist with the RTL: $(1) the work folder, $(2) the netlist, $(3) the synthesis stages
+EQUIV_WALL_S ?= 600
+run_equiv = tools/equiv.sh $(1) $(2) $(3)
+
+TOOL_COMMANDS := $(SYNTH_TOOL) $(LAYOUT_TOOL) $(VIEW_TOOL) $(SIM_TOOL) eqcheck
