@@ -1,7 +1,7 @@
 include flow/settings.mk
 include tools/tools.mk
 
-.PHONY: all synth floorplan global_place place timing check check-fails picture clean-flow
+.PHONY: all synth floorplan global_place place timing check check-fails picture clean-flow bench sim-x equiv scan-sim ci tools-present
 .DELETE_ON_ERROR:
 .EXPORT_ALL_VARIABLES:
 
@@ -37,10 +37,12 @@ $(BUILD)/scan_swap.odb: $(BUILD)/taps.odb flow/scan_swap.tcl $(LAYOUT_DEPS)
 $(BUILD)/global_place.odb: $(BUILD)/scan_swap.odb flow/global_place.tcl $(LAYOUT_DEPS)
 	$(call run_layout,flow/global_place.tcl,$(BUILD)/global_place.log)
 
-$(BUILD)/scan_stitch.odb: $(BUILD)/global_place.odb flow/scan_stitch.tcl $(LAYOUT_DEPS)
+$(BUILD)/scan_stitch.odb $(BUILD)/scan_stitch.v $(BUILD)/scan_stitch.def &: $(BUILD)/global_place.odb flow/scan_stitch.tcl \
+  $(LAYOUT_DEPS)
 	$(call run_layout,flow/scan_stitch.tcl,$(BUILD)/scan_stitch.log)
 
-$(BUILD)/detail_place.odb: $(BUILD)/scan_stitch.odb flow/detail_place.tcl $(LAYOUT_DEPS)
+$(BUILD)/detail_place.odb $(BUILD)/detail_place.v $(BUILD)/detail_place.def &: $(BUILD)/scan_stitch.odb \
+  flow/detail_place.tcl $(LAYOUT_DEPS)
 	$(call run_layout,flow/detail_place.tcl,$(BUILD)/detail_place.log)
 
 floorplan: $(BUILD)/scan_swap.odb
@@ -54,12 +56,13 @@ timing: $(BUILD)/reports/timing.rpt
 	@cat $<
 
 # the placed design against the floorplan and scan targets
-check: $(BUILD)/detail_place.odb scripts/check_floorplan.tcl
+CHECK_STAGE ?= detail_place
+check: $(BUILD)/$(CHECK_STAGE).odb scripts/check_floorplan.tcl
 	CHECK_DB=$< $(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan.log)
 	@grep -E "^(PASS|FAIL|FLOORPLAN)" $(BUILD)/check_floorplan.log
 
 # the same check must fail on a spoiled copy of the placement
-check-fails: $(BUILD)/detail_place.odb scripts/check_floorplan.tcl
+check-fails: $(BUILD)/$(CHECK_STAGE).odb scripts/check_floorplan.tcl
 	if CHECK_DB=$< CHECK_SPOIL=1 $(call layout_status,scripts/check_floorplan.tcl,$(BUILD)/check_spoiled.log); then \
 	  echo "the floorplan check passed a spoiled placement"; exit 1; fi
 	grep -E "^(FAIL|FLOORPLAN CHECK FAIL)" $(BUILD)/check_spoiled.log
@@ -71,3 +74,67 @@ $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# testbench runs of design.json in Verilator
+BENCH_JOBS ?= 4
+bench:
+	scripts/run_bench.sh build/bench $(BENCH_JOBS)
+
+# no control output unknown after reset, in four states
+XCHECK_DIR := build/sim-x
+sim-x: $(RTL_FILES) tb/npe_xcheck_tb.sv
+	@mkdir -p $(XCHECK_DIR)
+	@printf '%s\n' $(RTL_FILES) $(wildcard tb/models/*.v) tb/npe_xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	@if $(call run_four_state,$(XCHECK_DIR)/files.f,npe_xcheck_tb,$(XCHECK_DIR)/sim.log) \
+	    && grep -qx 'XCHECK PASS' $(XCHECK_DIR)/sim.log; then \
+	  echo "sim-x: PASS"; \
+	else \
+	  grep -m 10 -i -E '^(error|%error)' $(XCHECK_DIR)/sim.log || true; \
+	  grep '^XCHECK' $(XCHECK_DIR)/sim.log || true; \
+	  echo "sim-x: FAIL, see $(XCHECK_DIR)/sim.log"; exit 1; \
+	fi
+
+# the placed netlist against the RTL
+equiv: $(BUILD)/detail_place.v
+	$(call run_equiv,build/equiv,$<,$(BUILD)/synth/stages)
+
+# a pattern through every scan chain of the placed netlist; SCAN_SPOIL=1 cuts one chain to see the check fail
+SCAN_DIR := build/scan-sim
+SCAN_SPOIL ?= 0
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+scan-sim: $(BUILD)/detail_place.v scripts/scan_shift.py
+	python3 scripts/scan_shift.py prepare $< $(BUILD)/reports/scan_chains.rpt $(CELL_MODELS) $(SCAN_DIR) \
+	  $(if $(filter 1,$(SCAN_SPOIL)),--spoil)
+	$(call run_netlist_sim,$(SCAN_DIR)/files.f,scan_shift_tb,$(SCAN_DIR)/sim.log) || true
+	python3 scripts/scan_shift.py judge $(SCAN_DIR)/sim.log
+
+# CI: each step is recorded and the run goes on, so that one closing line gives the count
+CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_THREADS := 8
+CI_LOG := build/ci
+ci:
+	@rm -rf $(CI_LOG) && mkdir -p $(CI_LOG)
+	@passed=0; failed=0; \
+	step() { \
+	  name=$$1; shift; \
+	  start=$$(date +%s); \
+	  if "$$@" > $(CI_LOG)/$$name.log 2>&1; then \
+	    echo "PASS $$name ($$(( $$(date +%s) - start )) s)"; passed=$$((passed + 1)); \
+	  else \
+	    tail -15 $(CI_LOG)/$$name.log; \
+	    echo "FAIL $$name ($$(( $$(date +%s) - start )) s, see $(CI_LOG)/$$name.log)"; failed=$$((failed + 1)); \
+	  fi; \
+	}; \
+	step function scripts/signoff_verdict.sh build/signoff/ci-function $(CI_THREADS) --only $(CI_FUNCTION_CHECKS); \
+	step flow $(MAKE) --no-print-directory place THREADS=$(CI_THREADS); \
+	step equiv $(MAKE) --no-print-directory equiv THREADS=$(CI_THREADS); \
+	step early scripts/signoff_verdict.sh build/signoff/ci-early $(CI_THREADS) --early $(BUILD)/detail_place.def; \
+	step floorplan-check $(MAKE) --no-print-directory check CHECK_STAGE=detail_place THREADS=$(CI_THREADS); \
+	step floorplan-check-fails $(MAKE) --no-print-directory check-fails CHECK_STAGE=detail_place THREADS=$(CI_THREADS); \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+tools-present:
+	@for command in $(TOOL_COMMANDS); do \
+	  command -v $$command > /dev/null || { echo "$$command is not installed"; exit 1; }; \
+	done

@@ -46,3 +46,4 @@ check_macros
 check_supplies
 save_stage detail_place
 write_def $::env(BUILD)/detail_place.def
+write_verilog $::env(BUILD)/detail_place.v

@@ -153,3 +153,7 @@ close $report
 check_constrained
 check_supplies
 save_stage scan_stitch
+
+# views for the checks after the flow
+write_verilog $::env(BUILD)/scan_stitch.v
+write_def $::env(BUILD)/scan_stitch.def
