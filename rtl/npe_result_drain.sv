@@ -158,6 +158,16 @@ module npe_result_drain #(
   always_ff @(posedge clk) begin
     if (take) begin
       res_data <= second_half_q ? slot_data[slot_head_q][255:128] : slot_data[slot_head_q][127:0];
+    end
+  end
+
+  // sideband resets to zero, so that no control output is unknown before the first beat
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      res_count <= 4'd0;
+      res_column <= 3'd0;
+      res_last <= 1'b0;
+    end else if (take) begin
       res_count <= second_half_q ? 4'(head_count - 5'd8) : ((head_count > 5'd8) ? 4'd8 : head_count[3:0]);
       res_column <= slot_column[slot_head_q];
       res_last <= slot_last[slot_head_q] && beat_final;
