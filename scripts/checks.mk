@@ -1,0 +1,87 @@
+# the project's own checks
+OWN_CHECKS := check-rules check-utilization check-slvt idle-power
+.PHONY: $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS))
+
+CHECKS_DIR ?= $(BUILD)/checks
+RULES_STAGE ?= final
+UTILIZATION_STAGE ?= scan_swap
+SLVT_STAGE ?= final
+IDLE_POWER_MAX_PCT := 15
+
+# a check's log must hold one PASS or FAIL line for each item, or the check fails
+show_items = grep -E '^(PASS|FAIL)' $(1) || { tail -20 $(1); echo "$(1) has no result"; exit 1; }; \
+  test $$(grep -c -E '^(PASS|FAIL)' $(1)) -eq $(2) || { echo "$(1) has not every result"; exit 1; }
+
+# the three manufacturability rules on the routed block
+check-rules: $(BUILD)/$(RULES_STAGE).odb scripts/check_rules.tcl
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; RULES_DB=$< $(call layout_status,scripts/check_rules.tcl,$(CHECKS_DIR)/rules.log) || status=1; \
+	$(call show_items,$(CHECKS_DIR)/rules.log,3); exit $$status
+
+check-rules-fails: $(BUILD)/$(RULES_STAGE).odb scripts/check_rules.tcl
+	@mkdir -p $(CHECKS_DIR)
+	RULES_DB=$< RULES_SPOIL_OUT=$(CHECKS_DIR)/rules_spoiled.odb \
+	  $(call run_layout,scripts/check_rules.tcl,$(CHECKS_DIR)/rules_spoil.log)
+	@grep '^spoiled' $(CHECKS_DIR)/rules_spoil.log
+	@if RULES_DB=$(CHECKS_DIR)/rules_spoiled.odb $(call layout_status,scripts/check_rules.tcl,$(CHECKS_DIR)/rules_spoiled.log); then \
+	  echo "the rules check passed a spoiled database"; exit 1; fi
+	@rm -f $(CHECKS_DIR)/rules_spoiled.odb
+	@grep -E '^FAIL' $(CHECKS_DIR)/rules_spoiled.log
+	@test $$(grep -c -E '^FAIL (clock_trunk_layers|padding|reserved_m7_tracks) ' $(CHECKS_DIR)/rules_spoiled.log) -eq 3 \
+	  || { echo "every rule must fail on the spoiled copy"; exit 1; }
+
+# starting utilization of the scan-inserted netlist in the floorplan
+check-utilization: $(BUILD)/$(UTILIZATION_STAGE).odb scripts/check_utilization_slvt.tcl
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; CHECK_DB=$< CHECK_ITEMS=utilization \
+	  $(call layout_status,scripts/check_utilization_slvt.tcl,$(CHECKS_DIR)/utilization.log) || status=1; \
+	$(call show_items,$(CHECKS_DIR)/utilization.log,1); exit $$status
+
+# SLVT share of the final block
+check-slvt: $(BUILD)/$(SLVT_STAGE).odb scripts/check_utilization_slvt.tcl
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; CHECK_DB=$< CHECK_ITEMS=slvt \
+	  $(call layout_status,scripts/check_utilization_slvt.tcl,$(CHECKS_DIR)/slvt.log) || status=1; \
+	$(call show_items,$(CHECKS_DIR)/slvt.log,1); exit $$status
+
+# each on a copy with 1,500 more flops and a third of the cells turned SLVT
+define expect_failure
+@mkdir -p $(CHECKS_DIR)
+CHECK_DB=$< CHECK_SPOIL_OUT=$(CHECKS_DIR)/$(1)_spoiled.odb \
+  $(call run_layout,scripts/check_utilization_slvt.tcl,$(CHECKS_DIR)/$(1)_spoil.log)
+@if CHECK_DB=$(CHECKS_DIR)/$(1)_spoiled.odb CHECK_ITEMS=$(1) \
+    $(call layout_status,scripts/check_utilization_slvt.tcl,$(CHECKS_DIR)/$(1)_spoiled.log); then \
+  echo "the $(1) check passed a spoiled database"; exit 1; fi
+@rm -f $(CHECKS_DIR)/$(1)_spoiled.odb
+@grep -E '^FAIL (utilization|slvt_share) ' $(CHECKS_DIR)/$(1)_spoiled.log
+endef
+
+check-utilization-fails: $(BUILD)/$(UTILIZATION_STAGE).odb scripts/check_utilization_slvt.tcl
+	$(call expect_failure,utilization)
+
+check-slvt-fails: $(BUILD)/$(SLVT_STAGE).odb scripts/check_utilization_slvt.tcl
+	$(call expect_failure,slvt)
+
+# idle power against full load, on the last layout stage: routed with extracted parasitics, else placed
+POWER_STAGE ?= $(if $(wildcard $(BUILD)/final.odb),final,detail_place)
+POWER_SPEF = $(if $(filter final,$(POWER_STAGE)),$(BUILD)/final.spef)
+POWER_DIR := $(CHECKS_DIR)/power
+POWER_BENCH := $(POWER_DIR)/obj/power_bench
+POWER_BENCH_FILES := tb/npe_model_pkg.sv tb/npe_stim_pkg.sv tb/tulle_npe_tb.sv tb/npe_power_tb.sv
+
+$(POWER_BENCH): $(RTL_FILES) $(wildcard tb/models/*.v) $(POWER_BENCH_FILES)
+	@mkdir -p $(POWER_DIR)
+	verilator --binary --timing --trace-saif -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module npe_power_tb --Mdir $(POWER_DIR)/obj -o power_bench $(RTL_FILES) $(wildcard tb/models/*.v) \
+	  $(POWER_BENCH_FILES) > $(POWER_DIR)/build.log 2>&1 || { tail -30 $(POWER_DIR)/build.log; exit 1; }
+
+idle-power idle-power-fails: $(POWER_BENCH) $(BUILD)/$(POWER_STAGE).odb $(POWER_SPEF) scripts/idle_power.py scripts/idle_power.tcl
+	python3 scripts/idle_power.py $(POWER_BENCH) $(POWER_DIR) $(if $(filter %-fails,$@),--spoil)
+	@status=0; POWER_DB=$(BUILD)/$(POWER_STAGE).odb POWER_SPEF=$(POWER_SPEF) POWER_WORKLOAD=$(POWER_DIR)/workload.tsv \
+	  POWER_IDLE=$(POWER_DIR)/idle$(if $(filter %-fails,$@),_spoiled).tsv \
+	  $(call layout_status,scripts/idle_power.tcl,$(POWER_DIR)/$@.log) || status=1; \
+	grep -E '^(POWER|METHOD)' $(POWER_DIR)/$@.log; $(call show_items,$(POWER_DIR)/$@.log,1); \
+	if [ $@ = idle-power-fails ]; then \
+	  if [ $$status -eq 0 ]; then echo "the idle power check passed a clock that never stops"; exit 1; fi; \
+	  grep -q '^FAIL idle_power ' $(POWER_DIR)/$@.log; \
+	else exit $$status; fi
