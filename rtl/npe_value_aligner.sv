@@ -44,9 +44,11 @@ module npe_value_aligner (
   logic              bitmap_take;
   logic              enough;
   logic              shortfall;
+  logic              fits_after;
   logic              issue_now;
   logic              consume;
   logic [4:0]        consume_count;
+  logic              room_after;
   logic              page_done;
   logic              underrun_seen;
 
@@ -57,20 +59,20 @@ module npe_value_aligner (
   logic [15:0][63:0] entries;
   logic              window_busy;
 
-  beat_ctl_t         stage_beat;
-  logic [7:0][3:0]   stage_select;
-  logic [7:0]        stage_enable;
-  bitmap_access_t    stage_bitmap;
+  logic [7:0][3:0]   select;
+  logic [7:0]        enable;
 
   // issue decision
   assign bitmap_take = bm_req && !bm_grant;
   assign enough = {1'b0, head_total} <= occupancy;
   assign shortfall = ended && !enough;
+  assign fits_after = occupancy <= {1'b0, head_total} + 5'd8;
   assign issue_now = head_valid && head_loaded && credit && !bitmap_take
                      && (head_flush || (!draining && (enough || ended)));
   assign pop = issue_now;
   assign consume = issue_now && !head_flush;
   assign consume_count = shortfall ? occupancy : {1'b0, head_total};
+  assign room_after = consume && fits_after;
   assign page_done = issue_now && head_last_level;
 
   npe_value_window u_window (
@@ -84,6 +86,7 @@ module npe_value_aligner (
     .val_ready_q   (val_ready_q),
     .consume       (consume),
     .consume_count (consume_count),
+    .room_after    (room_after),
     .page_done     (page_done),
     .occupancy     (occupancy),
     .ended         (ended),
@@ -94,18 +97,35 @@ module npe_value_aligner (
     .busy          (window_busy)
   );
 
+  // slot selection from the head beat; the crossbar samples the window at the issue
+  // edge, which lets the window refill the consumed entries at that same edge
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      select[k] = window_head + {1'b0, head_prefix[k]};
+      enable[k] = head_present[k] && {2'b0, head_prefix[k]} < occupancy;
+    end
+  end
+
+  npe_expand_crossbar u_crossbar (
+    .clk     (clk),
+    .entries (entries),
+    .select  (select),
+    .enable  (enable),
+    .value   (value)
+  );
+
   // issue stage
   always_ff @(posedge clk) begin
     if (reset) begin
-      stage_beat.valid <= 1'b0;
-      stage_bitmap.valid <= 1'b0;
+      beat.valid <= 1'b0;
+      bm_access.valid <= 1'b0;
       issue <= 1'b0;
       issue_last <= 1'b0;
       bm_grant <= 1'b0;
       err_level_range <= 1'b0;
     end else begin
-      stage_beat.valid <= issue_now;
-      stage_bitmap.valid <= bitmap_take;
+      beat.valid <= issue_now;
+      bm_access.valid <= bitmap_take;
       issue <= issue_now;
       issue_last <= issue_now && head_last;
       bm_grant <= bitmap_take;
@@ -114,22 +134,18 @@ module npe_value_aligner (
   end
 
   always_ff @(posedge clk) begin
-    stage_beat.page <= head_slot;
-    stage_beat.first <= head_first;
-    stage_beat.last <= head_last;
-    stage_beat.flush <= head_flush;
-    stage_beat.slot_valid <= head_slot_valid;
-    stage_beat.slot_present <= head_present;
-    stage_beat.rep <= head_rep;
-    stage_beat.def <= head_def;
-    for (int k = 0; k < 8; k++) begin
-      stage_select[k] <= window_head + {1'b0, head_prefix[k]};
-      stage_enable[k] <= head_present[k] && {2'b0, head_prefix[k]} < occupancy;
-    end
+    beat.page <= head_slot;
+    beat.first <= head_first;
+    beat.last <= head_last;
+    beat.flush <= head_flush;
+    beat.slot_valid <= head_slot_valid;
+    beat.slot_present <= head_present;
+    beat.rep <= head_rep;
+    beat.def <= head_def;
     if (bitmap_take) begin
-      stage_bitmap.write <= bm_write;
-      stage_bitmap.addr <= bm_addr;
-      stage_bitmap.data <= bm_wdata;
+      bm_access.write <= bm_write;
+      bm_access.addr <= bm_addr;
+      bm_access.data <= bm_wdata;
     end
   end
 
@@ -148,39 +164,6 @@ module npe_value_aligner (
     end
   end
 
-  // output stage
-  npe_expand_crossbar u_crossbar (
-    .clk     (clk),
-    .entries (entries),
-    .select  (stage_select),
-    .enable  (stage_enable),
-    .value   (value)
-  );
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      beat.valid <= 1'b0;
-      bm_access.valid <= 1'b0;
-    end else begin
-      beat.valid <= stage_beat.valid;
-      bm_access.valid <= stage_bitmap.valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    beat.page <= stage_beat.page;
-    beat.first <= stage_beat.first;
-    beat.last <= stage_beat.last;
-    beat.flush <= stage_beat.flush;
-    beat.slot_valid <= stage_beat.slot_valid;
-    beat.slot_present <= stage_beat.slot_present;
-    beat.rep <= stage_beat.rep;
-    beat.def <= stage_beat.def;
-    bm_access.write <= stage_bitmap.write;
-    bm_access.addr <= stage_bitmap.addr;
-    bm_access.data <= stage_bitmap.data;
-  end
-
-  assign busy = window_busy || stage_beat.valid || beat.valid || stage_bitmap.valid || bm_access.valid;
+  assign busy = window_busy || beat.valid || bm_access.valid;
 
 endmodule

@@ -9,6 +9,7 @@ module npe_value_window (
   output logic              val_ready_q,
   input  logic              consume,
   input  logic [4:0]        consume_count,
+  input  logic              room_after,
   input  logic              page_done,
   output logic [4:0]        occupancy,
   output logic              ended,
@@ -22,41 +23,66 @@ module npe_value_window (
   import npe_pkg::*;
 
   logic             accept;
+  logic [3:0]       accept_count;
   logic             input_valid;
   logic [7:0][63:0] input_data;
   logic [3:0]       input_count;
   logic             input_last;
+  logic             spare_valid;
+  logic [7:0][63:0] spare_data;
+  logic [3:0]       spare_count;
+  logic             spare_last;
+  logic             room;
   logic             move;
   logic             take;
   logic             write_entries;
+  logic             front_free;
   logic [3:0]       tail;
   logic [4:0]       leftover;
   logic [4:0]       occupancy_next;
   logic             ended_next;
   logic             draining_next;
   logic             input_valid_next;
+  logic             spare_valid_next;
   logic             overrun_seen;
   logic             drop_values;
   logic             page_dropped;
 
-  // input register, counts above eight act as eight
+  // input register and spare, counts above eight act as eight
   assign accept = val_valid && val_ready_q;
+  assign accept_count = val_count[3] ? 4'd8 : val_count;
+
+  // the front beat moves in once at most eight values stay after this cycle's consumption,
+  // and only while its page is open; while draining, beats of a finished page are dropped.
+  // val_ready cannot wait for this late decision, so the spare takes a beat that arrives
+  // while the front one waits.
+  assign room = occupancy <= 5'd8 || room_after;
+  assign move = input_valid && (draining || (room && !ended));
+  assign take = move && !draining && !page_done;
+  assign write_entries = move && !draining;
+  assign front_free = !input_valid || move;
+  assign input_valid_next = !front_free || spare_valid || accept;
+  assign spare_valid_next = !front_free && (spare_valid || accept);
 
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (front_free && spare_valid) begin
+      input_data <= spare_data;
+      input_count <= spare_count;
+      input_last <= spare_last;
+    end else if (front_free && accept) begin
       input_data <= val_data;
-      input_count <= val_count[3] ? 4'd8 : val_count;
+      input_count <= accept_count;
       input_last <= val_last;
+    end
+    if (accept) begin
+      spare_data <= val_data;
+      spare_count <= accept_count;
+      spare_last <= val_last;
     end
   end
 
-  // a beat moves into the window only when eight entries are surely free, and only while
-  // its page is open; while draining, beats of a finished page are dropped
-  assign move = input_valid && (draining || (occupancy <= 5'd8 && !ended));
-  assign take = move && !draining && !page_done;
-  assign write_entries = input_valid && !draining && occupancy <= 5'd8 && !ended;
+  // occupancy and page state
   assign leftover = occupancy - consume_count;
-  assign input_valid_next = accept || (input_valid && !move);
 
   always_comb begin
     if (page_done) begin
@@ -73,6 +99,7 @@ module npe_value_window (
   always_ff @(posedge clk) begin
     if (reset) begin
       input_valid <= 1'b0;
+      spare_valid <= 1'b0;
       val_ready_q <= 1'b0;
       occupancy <= '0;
       ended <= 1'b0;
@@ -81,7 +108,8 @@ module npe_value_window (
       tail <= '0;
     end else begin
       input_valid <= input_valid_next;
-      val_ready_q <= ready_enable && (!input_valid_next || draining_next || (occupancy_next <= 5'd8 && !ended_next));
+      spare_valid <= spare_valid_next;
+      val_ready_q <= ready_enable && !spare_valid_next;
       occupancy <= occupancy_next;
       ended <= ended_next;
       draining <= draining_next;
@@ -98,7 +126,8 @@ module npe_value_window (
     end
   end
 
-  // write rotation into the free entries from the tail
+  // write rotation from the tail; the entries it reaches are free once this cycle's
+  // consumption is read out at the same edge
   always_ff @(posedge clk) begin
     logic [3:0] position;
     for (int e = 0; e < 16; e++) begin
