@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed before design work by working concrete cases through it. A second set of cases was worked
-through the plan and the requirements later. Each row gives the failing case, its severity, the fix now in the
+through the plan and the requirements later, and one more (A1) came from the bench after the RTL was written. Each row gives the failing case, its severity, the fix now in the
 design, and the bench run or flow run that covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -113,3 +113,11 @@ design, and the bench run or flow run that covers it. Bench runs are named by th
      - ``0xFFFF`` is null and counts saturate at ``0xFFFE``. A null element or null inner list counts as false in
        its parent, so it is never counted.
      - model and ``short``, ``workload``
+   * - A1
+     - With a 16-value window that takes a beat only while it holds at most eight values before the cycle's
+       consumption, level beats of five to seven non-null slots issue every other cycle: 806 cycles for a page of
+       4,096 rows.
+     - high
+     - The window is read in the issue cycle, a beat moves in once at most eight values remain after consumption,
+       and a spare input register keeps ``val_ready`` a flop. Staging grows from 1,536 to 2,048 bits.
+     - ``rows`` and ``workload``; the level path's unit rate runs with every count of non-null slots

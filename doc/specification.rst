@@ -63,6 +63,11 @@ is followed by a flush beat (``flush`` = 1, no valid slot), which closes the ope
 page's ``last`` beat. Reserving a cycle for it keeps a beat to at most eight results, where a full beat of new rows
 and the closing of the chunk would otherwise give nine.
 
+Values wait in a staging buffer of 2,048 bits: a 512-bit input register, a 512-bit spare register and a window of
+sixteen values. The window is read in the issue cycle, and a value beat moves in once at most eight values remain
+after that cycle's consumption. The spare register lets ``val_ready`` be a flop and still take a beat every cycle
+whatever the number of non-null slots in each level beat.
+
 Two page contexts are held, so at most two pages are in the pipeline at once. A context slot, and the term set of
 the same index, is reused only after the result path has retired the page that used it.
 
