@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was reviewed before design work by working concrete cases through it. A second set of cases was worked
-through the plan and the requirements later, and one more (A1) came from the bench after the RTL was written. Each row gives the failing case, its severity, the fix now in the
-design, and the bench run or flow run that covers it. Bench runs are named by their ``+test`` argument.
+through the plan and the requirements later, and one more (A1) came from the bench after the RTL was written. Each
+row gives the failing case, its severity, the fix now in the design, and the bench run or flow run that covers it.
+Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
