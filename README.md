@@ -19,7 +19,7 @@ The block is not signed off. It is placed, and the clock tree, routing and sign-
 | starting utilization | 52% | 51.9% | [outline](runs/outline.rst), `4a42f80` |
 | placed cells | about 50,000 | 55,043 at `TERMS` = 2 | [outline](runs/outline.rst), `4a42f80` |
 | SLVT share of instances | at most 25% | 2.1% in synthesis | [TERMS trial](runs/terms_trial.rst), `ad907e0` |
-| sustained rate | at most 520 cycles a page | open: the bench measures 740 | bench `workload` on `10fece0` |
+| sustained rate | at most 520 cycles a page | 514 (workload), 513 (4,096 rows), 514 (2,049 rows) | bench on `f70a043`, [record](runs/value_window_rate.rst) |
 | static IR drop | 2% per rail | not run | |
 | idle standard-cell power | at most 15% of full load | not run | |
 | clock trunks on M5 and above | zero violations | not routed | |
