@@ -110,7 +110,7 @@ scan-sim: $(BUILD)/detail_place.v scripts/scan_shift.py
 	python3 scripts/scan_shift.py judge $(SCAN_DIR)/sim.log
 
 # CI: each step is recorded and the run goes on, so that one closing line gives the count
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_THREADS := 8
 CI_LOG := build/ci
 ci:
