@@ -37,3 +37,7 @@ EQUIV_WALL_S ?= 600
 run_equiv = tools/equiv.sh $(1) $(2) $(3)
 
 TOOL_COMMANDS := $(SYNTH_TOOL) $(LAYOUT_TOOL) $(VIEW_TOOL) $(SIM_TOOL) eqcheck
+
+# the router counts the root clock gate's clock pin as a register pin, so the trunk ahead of it would take the leaf
+# layers; this hook gives every clock net its layer range by name
+CLOCK_LAYER_HOOK := tools/hooks/clock_layers.tcl
