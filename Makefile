@@ -1,6 +1,7 @@
 include flow/settings.mk
 include tools/tools.mk
 include scripts/checks.mk
+include flow/backend.mk
 
 .PHONY: all synth floorplan global_place place timing check check-fails picture clean-flow bench sim-x equiv scan-sim ci tools-present
 .DELETE_ON_ERROR:

@@ -90,3 +90,63 @@ TIMING_STAGE := detail_place
 
 # picture
 PICTURE_RESOLUTION := 0.15
+
+# clock tree and its repairs
+CLOCK_TRUNK_LAYERS := M5-M7
+CLOCK_LEAF_LAYERS := M2-M4
+CLOCK_ESTIMATE_LAYERS := M3 M4
+CLOCK_GATE_CELLS := ICG*
+CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+CTS_CLUSTER_SIZE := 24
+CTS_CLUSTER_DIAMETER := 40
+CTS_NDR := clock_trunk
+MACRO_CLOCK_PIN := clk
+CTS_MACRO_BUFFER := BUFx4_ASAP7_75t_L
+PORT_BUFFER := BUFx2_ASAP7_75t_R
+BUFFER_CELLS := BUF* HB*
+# inputs held by case analysis in every mode, lifted while slew and capacitance are repaired
+TEST_PORTS := scan_en test_mode
+# percent of each slew and capacitance limit kept in hand, since sign-off's extraction reads a little higher
+LIMIT_MARGIN := 5
+SETUP_MARGIN := 0
+HOLD_MARGIN := 10
+# ports left out of the port-skew figure: clocks, test ports and the asynchronous resets
+PORT_SKEW_IGNORE := clk hclk scan_* test_mode rst_n hresetn
+
+# global route
+ROUTE_LAYER_ADJUSTMENT := M2-M7 0.25
+ROUTE_CONGESTION_ITERATIONS := 50
+# per-net layer ranges for the clock nets come from a hook of the tools
+CLOCK_LAYER_HOOK ?=
+# distance from a pin within which a clock net may leave its layers to reach the pin, for wires and for the
+# guides, which come in whole routing cells
+PIN_ACCESS_REACH := 0.5
+GUIDE_ACCESS_REACH := 1.2
+
+# detailed route and antennas; the kit has no antenna rules and no diode cell
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+DIODE_CELL :=
+
+# fill, without decaps, whose leakage would count against the idle power; each threshold flavour has its own
+# fillers, since a gap takes the implant of the cells beside it
+FILL_CELLS := $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# ECO on the routed block
+ECO_HOLD_MARGIN := 5
+
+# final block and GDS
+NETLIST_REMOVE_CELLS := FILLER* TAPCELL*
+LAYER_MAP_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeram_.*
+
+# hand-off views, one Liberty for each corner
+TYPICAL_LIBS := $(call corner_libs,TT)
+VIEW_CORNERS := slow typical fast
+
+# sign-off
+SIGNOFF_CONFIG := signoff/tulle_npe.toml
+SIGNOFF_CORES ?= 4
+# the project's own checks, each a command run from the repository root
+SIGNOFF_SCRIPTS ?=

@@ -1,0 +1,75 @@
+include = "signoff/tulle_npe.limits.toml"
+design = "design.json"
+
+# the layout's build folder; make passes its own
+[vars]
+flow = "build/flow"
+
+[files]
+synth = "$flow/synth/tulle_npe.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["tb/models/fakeram_32x46.v"]
+
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched into chains after global placement, so the chains and scan_out exist only in the layout; scan_en is held low to compare functional operation"
+
+# ports
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the subordinate takes a transfer whenever bit 1 of HTRANS is set (NONSEQ or SEQ) and ignores IDLE and BUSY, so bit 0 is never needed"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset asserts asynchronously and is released through a two-flop reset synchronizer in the core domain"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+modes = ["func"]
+reason = "AHB releases HRESETn synchronously to HCLK, so the first stage of the fabric reset synchronizer, which rises at the first edge after release, also clears the address-phase capture and forces ahb_hreadyout high; a transfer in the first cycle after the reset is then taken (review case S2); the stretched reset behind the second stage serves the rest of the fabric side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_clock_reset.u_core_stretch.released", "u_control.u_clock_reset.u_fabric_stretch.released"]
+reason = "each domain learns that the other has left reset through a two-flop synchronizer, and clears its side of the configuration handshake until then"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_subordinate.request", "u_control.u_config_regs.acknowledge"]
+gated_by = ["u_control.u_clock_reset.u_core_stretch.released", "u_control.u_clock_reset.u_fabric_stretch.released", "u_control.u_clock_reset.u_fabric_up_sync.stage2", "u_control.u_clock_reset.u_core_up_sync.stage2"]
+reason = "the configuration request and its acknowledge are toggles, each through a two-flop synchronizer whose second stage is cleared while either domain is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_subordinate.request_addr", "u_control.u_subordinate.request_write", "u_control.u_subordinate.request_wdata", "u_control.u_config_regs.response_rdata"]
+reason = "held data of the configuration handshake: the request fields stay stable from the request toggle until the acknowledge returns and the read data from the acknowledge toggle until the next request, and each side captures them only on a synchronized toggle"
