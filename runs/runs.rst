@@ -58,3 +58,23 @@ standard-cell area without taps.
      - not routed
      - not routed
      - 8,130
+   * - :doc:`signoff_first`
+     - before ``f70a043``
+     - GDS, whole sign-off
+     - not recorded
+     - +63.1 (sign-off)
+     - 0
+     - +10.4 (sign-off)
+     - none
+     - 0
+     - 8,472
+   * - :doc:`signoff_first`, rebuild
+     - ``ef305a0``
+     - GDS and views
+     - 59,757
+     - +49.6
+     - 0
+     - +7.3
+     - none
+     - 0
+     - 8,691
