@@ -123,7 +123,7 @@ proc free_area {core plan} {
   return $area
 }
 
-# smallest width that meets the utilization with room for the macro rows and the band between them
+# smallest width that meets the utilization and the shape with room for the macro rows and the band between them
 # pairs turn their pinless backs to each other, so the gap between pairs needs room for a few cell sites only
 set least_gap [expr {2 * $halo_x + 2.16}]
 set least_band [expr {$table_height + 2 * $halo_y + 20.0}]
@@ -132,6 +132,9 @@ for {set groups 1} {$groups < 10000} {incr groups} {
   set width [expr {2 * $m7_offset + $groups * $track_group}]
   set core [core_for $width]
   lassign $core x0 y0 x1 y1
+  # rows come in groups of 2.16 um, so a width can round the height half a group off the 3:2 shape
+  set ratio [expr {$width / ($y1 + $margin)}]
+  if {abs($ratio - $::env(ASPECT)) > 0.005} continue
   if {$y1 - $y0 - 2 * $ram_height < $least_band} continue
   lassign [macro_plan $core] gap plan
   if {$gap < $least_gap} continue
