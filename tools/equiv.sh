@@ -38,6 +38,8 @@ if count == 0:
     header, count = re.subn(r",\s*scan_out\b", "", header)
 body, declared = re.subn(r"\n\s*output\s+\[15:0\]\s+scan_out\s*;", "", body)
 body = re.sub(r"\n\s*assign\s+scan_out\[\d+\]\s*=[^;]*;", "", body)
+# where a port buffer drives a scan output, its pin is left open
+body = re.sub(r"(\.\w+)\(scan_out\[\d+\]\)", r"\1()", body)
 if count != 1 or declared != 1 or "scan_out" in body:
     sys.exit("equiv: scan_out could not be taken out of the netlist")
 open(sys.argv[2], "w").write(header + semicolon + body)
