@@ -100,11 +100,12 @@ sim-x: $(RTL_FILES) tb/npe_xcheck_tb.sv
 equiv: $(BUILD)/detail_place.v
 	$(call run_equiv,build/equiv,$<,$(BUILD)/synth/stages)
 
-# a pattern through every scan chain of the placed netlist; SCAN_SPOIL=1 cuts one chain to see the check fail
+# a pattern through every scan chain of the netlist of SCAN_STAGE; SCAN_SPOIL=1 cuts one chain to see the check fail
 SCAN_DIR := build/scan-sim
 SCAN_SPOIL ?= 0
+SCAN_STAGE ?= detail_place
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
-scan-sim: $(BUILD)/detail_place.v scripts/scan_shift.py
+scan-sim: $(BUILD)/$(SCAN_STAGE).v scripts/scan_shift.py
 	python3 scripts/scan_shift.py prepare $< $(BUILD)/reports/scan_chains.rpt $(CELL_MODELS) $(SCAN_DIR) \
 	  $(if $(filter 1,$(SCAN_SPOIL)),--spoil)
 	$(call run_netlist_sim,$(SCAN_DIR)/files.f,scan_shift_tb,$(SCAN_DIR)/sim.log) || true

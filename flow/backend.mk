@@ -44,12 +44,12 @@ $(VIEWS)/%.sdc: constraints/%.sdc
 	cp $< $@
 views: $(VIEW_LIBS) $(VIEWS)/$(TOP).lef $(addprefix $(VIEWS)/$(TOP).,gds v spef) $(VIEWS)/func.sdc $(VIEWS)/shift.sdc
 
-# a clean rebuild of every stage, then the sign-off command and the project's own checks; all run, and any failure
-# fails the target
+# a clean rebuild of every stage, then the sign-off command and the project's own checks on the routed block; all
+# run, and any failure fails the target
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D flow=$(BUILD) || status=1; \
-	for script in $(SIGNOFF_SCRIPTS); do $$script || status=1; done; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D flow=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) SCAN_STAGE=final || status=1; \
 	exit $$status

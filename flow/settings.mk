@@ -148,5 +148,7 @@ VIEW_CORNERS := slow typical fast
 # sign-off
 SIGNOFF_CONFIG := signoff/tulle_npe.toml
 SIGNOFF_CORES ?= 4
-# the project's own checks, each a command run from the repository root
-SIGNOFF_SCRIPTS ?=
+# --record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
+# the project's own checks, as make targets
+SIGNOFF_CHECKS := check-rules check-utilization check-slvt idle-power sim-x scan-sim
