@@ -258,6 +258,20 @@ each through a two-flop synchronizer. Each side clears its handshake state while
 synchronized into its own domain, is asserted, and the stretch of each reset outlasts the other side's
 synchronizer, so a short reset pulse cannot replay an access.
 
+Clock tree
+----------
+
+The core tree is built below the root gate and the ungated branch, with insertion at SS held under 350 ps. Trunk
+nets, from each clock port through the port buffer and the root gate to the last buffer level ahead of the leaf
+clusters, are routed on M5 to M7. Leaf nets use M2 to M4. The trunk's non-default rule doubles the spacing only,
+because the kit's width tables allow no doubled width (M5 takes 0.024 or 0.12 um, M6 and M7 0.032 or 0.16 um), so
+the trunk keeps the least width.
+
+The SRAM clock pins are taken off the clock net while the tree is built. Afterwards each macro gets a buffer of its
+own beside its clock pin, fed from the net ahead of the nearest core leaf buffer, so that the macros are clocked with
+the registers that talk to them and not on a tree of their own. ``hclk`` has no gate, and its flops are balanced as
+one port-register group.
+
 Memories
 --------
 
@@ -274,18 +288,20 @@ macros, with the pins and names of the LEF, for RTL and netlist simulation.
 Floorplan
 ---------
 
-Data flows from west to east. The outline is 210.976 um by 140.400 um (3:2, long east-west) with a core margin of
-2.16 um. Its width is twice the M7 track offset plus 824 groups of four M7 tracks (0.256 um a group), so that a
-mirrored copy keeps every fourth M7 track, counted from its origin, on the chip's grid. The width is the smallest
-such value at which the standard-cell area of the scan-inserted netlist is 52% of the core area less the macros and
-their halos.
+Data flows from west to east. The outline is 213.280 um by 142.560 um (3:2, long east-west) with a core margin of
+2.16 um. Its width is twice the M7 track offset plus 833 groups of four M7 tracks (0.256 um a group), so that a
+mirrored copy keeps every fourth M7 track, counted from its origin, on the chip's grid. The core height is a whole
+number of eight-row groups (2.16 um), which keeps the macros' M4 pins on their tracks. The width is the smallest such
+value at which the standard-cell area of the scan-inserted netlist is at most 52% of the core area less the macros
+and their halos, and at which the outline is within 0.5% of 3:2. The scan-inserted netlist has 8,045.5 um2 of
+standard cells against 15,724.2 um2 of free core, which is 51.2%.
 
 The sixteen ``fakeram_256x64`` macros stand upright in a north row along the top of the core and a south row along
 its bottom. From west to east each row holds a level-buffer pair, two bitmap pairs and a result-FIFO pair. The two
 macros of a pair turn their pin edges (all pins are on the macro's west edge, on M4) into a shared channel of 12 um,
 so the western macro of each pair is mirrored (MY) and the eastern one is R0. The channel holds each macro's
 interface registers, their hold buffers and, for bitmaps, the bit select. Pairs turn their pinless backs to each
-other across a gap of 8.28 um. Soft blockages 3 um deep keep band logic out of each channel's mouth. The three
+other across a gap of 9.06 um. Soft blockages 3 um deep keep band logic out of each channel's mouth. The three
 ``fakeram_32x46`` macros of the predicate table sit side by side at the centre of the band between the rows. Every
 macro has a halo of 1.08 um.
 
@@ -300,9 +316,12 @@ gate; ``hclk`` enters on M6 on the east edge. The test ports are on the south ed
 Power grid and routing rules
 ----------------------------
 
-M1 and M2 rails follow the rows. M5 and M6 straps cover the core and the macros, M5 reaching the macros' M4 supply
-pins. M7 straps join M6 to M8. VDD and VSS straps on M8 and M9 cross the block and are its supply pins. Signals use
-M1 to M7 and never M8 or M9.
+M1 and M2 rails follow the rows. M5 straps (0.12 um, a VDD and VSS pair every 5.4 um) and M6 straps (0.288 um, a
+pair every 2.7 um) cover the core and the macros. Over each macro a denser set of M5 straps (a pair every 1.08 um)
+reaches the macros' M4 supply pins and joins the M6 straps, because every ``fakeram_256x64`` draws about 11 mA in
+the workload. M7 straps, one track wide, join M6 to M8 with a pair every 5.376 um. VDD and VSS straps of 1.6 um on
+M8 (a pair every 7.2 um) and M9 (a pair every 7.424 um) cross the block and are its supply pins. Signals use M1 to
+M7 and never M8 or M9. The static drop limit is 2% of the 0.7 V supply on each net.
 
 Every fourth M7 track, counted from the block origin, is blocked over the full height before any routing, for supply
 vias as well as signals, so the M7 straps sit between reserved tracks. Every standard cell with five or more signal

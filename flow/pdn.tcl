@@ -45,10 +45,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# SRAM supply pins on M4, reached by the M5 straps that cross the macros
+# SRAM supply pins on M4
+# each macro draws up to 11 mA, so it gets M5 straps of its own at five times the core density, each joined to the
+# M6 straps above; the core's M5 alone left the predicate table 6% down on VDD.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells [env_list MACROS] \
   -orient {R0 MY} -halo [list $::env(MACRO_HALO_X) $::env(MACRO_HALO_Y) $::env(MACRO_HALO_X) $::env(MACRO_HALO_Y)]
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(MACRO_M5_PITCH) \
+  -offset $::env(M5_OFFSET)
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
