@@ -113,7 +113,9 @@ scan-sim: $(BUILD)/$(SCAN_STAGE).v scripts/scan_shift.py
 
 # CI: each step is recorded and the run goes on, so that one closing line gives the count
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+# the flow keeps the thread count of the recorded runs, since placement depends on it
 CI_THREADS := 8
+CI_SIGNOFF_CORES := 12
 CI_LOG := build/ci
 ci:
 	@rm -rf $(CI_LOG) && mkdir -p $(CI_LOG)
@@ -128,7 +130,7 @@ ci:
 	    echo "FAIL $$name ($$(( $$(date +%s) - start )) s, see $(CI_LOG)/$$name.log)"; failed=$$((failed + 1)); \
 	  fi; \
 	}; \
-	step function scripts/signoff_verdict.sh build/signoff/ci-function $(CI_THREADS) --only $(CI_FUNCTION_CHECKS); \
+	step function scripts/signoff_verdict.sh build/signoff/ci-function $(CI_SIGNOFF_CORES) --only $(CI_FUNCTION_CHECKS); \
 	step flow $(MAKE) --no-print-directory place THREADS=$(CI_THREADS); \
 	step equiv $(MAKE) --no-print-directory equiv THREADS=$(CI_THREADS); \
 	step early scripts/signoff_verdict.sh build/signoff/ci-early $(CI_THREADS) --early $(BUILD)/detail_place.def; \
