@@ -3,7 +3,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include flow/backend.mk
 
-.PHONY: all synth floorplan global_place place timing check check-fails picture clean-flow bench sim-x equiv scan-sim ci tools-present
+.PHONY: all synth floorplan global_place place timing check check-fails picture runs-pictures clean-flow bench sim-x equiv scan-sim ci tools-present
 .DELETE_ON_ERROR:
 .EXPORT_ALL_VARIABLES:
 
@@ -73,6 +73,11 @@ check-fails: $(BUILD)/$(CHECK_STAGE).odb scripts/check_floorplan.tcl
 picture: $(BUILD)/detail_place.png
 $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ $(call run_view,flow/picture.tcl,$(BUILD)/picture.log)
+
+# scaled copies of the placed and routed pictures for runs/, made with ImageMagick
+runs-pictures: $(BUILD)/detail_place.png $(BUILD)/final.png
+	convert $(BUILD)/detail_place.png -resize 900x -colors 64 runs/tulle_npe_placed.png
+	convert $(BUILD)/final.png -resize 900x -colors 64 runs/tulle_npe_routed.png
 
 clean-flow:
 	rm -rf $(BUILD)
