@@ -3,7 +3,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include flow/backend.mk
 
-.PHONY: all synth floorplan global_place place timing check check-fails picture runs-pictures clean-flow bench sim-x equiv scan-sim ci tools-present
+.PHONY: all synth floorplan global_place place timing check check-fails picture runs-pictures clean-flow bench sim-x sim-x-fails equiv scan-sim ci tools-present
 .DELETE_ON_ERROR:
 .EXPORT_ALL_VARIABLES:
 
@@ -100,6 +100,19 @@ sim-x: $(RTL_FILES) tb/npe_xcheck_tb.sv
 	  grep '^XCHECK' $(XCHECK_DIR)/sim.log || true; \
 	  echo "sim-x: FAIL, see $(XCHECK_DIR)/sim.log"; exit 1; \
 	fi
+
+# the same check on a copy of the RTL whose result-valid register has lost its reset
+XSPOIL_DIR := build/sim-x-spoiled
+sim-x-fails: $(RTL_FILES) tb/npe_xcheck_tb.sv
+	@rm -rf $(XSPOIL_DIR) && mkdir -p $(XSPOIL_DIR)
+	@sed 's/^      res_valid_q <= 1.b0;$$/      res_valid_q <= res_valid_q;/' rtl/npe_result_drain.sv > $(XSPOIL_DIR)/npe_result_drain.sv
+	@! cmp -s rtl/npe_result_drain.sv $(XSPOIL_DIR)/npe_result_drain.sv || { echo "sim-x-fails: the spoil found nothing"; exit 1; }
+	@printf '%s\n' $(filter-out rtl/npe_result_drain.sv,$(RTL_FILES)) $(XSPOIL_DIR)/npe_result_drain.sv \
+	  $(wildcard tb/models/*.v) tb/npe_xcheck_tb.sv > $(XSPOIL_DIR)/files.f
+	@$(call run_four_state,$(XSPOIL_DIR)/files.f,npe_xcheck_tb,$(XSPOIL_DIR)/sim.log) || true
+	@grep '^XCHECK' $(XSPOIL_DIR)/sim.log || { echo "sim-x-fails: no verdict, see $(XSPOIL_DIR)/sim.log"; exit 1; }
+	@if grep -qx 'XCHECK PASS' $(XSPOIL_DIR)/sim.log; then echo "sim-x-fails: the check passed a spoiled RTL"; exit 1; fi
+	@echo "sim-x-fails: the check fails on the spoiled RTL, as it must"
 
 # the placed netlist against the RTL
 equiv: $(BUILD)/detail_place.v
