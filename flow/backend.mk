@@ -51,5 +51,5 @@ signoff:
 	$(MAKE) views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D flow=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k $(SIGNOFF_CHECKS) SCAN_STAGE=final || status=1; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) SCAN_STAGE=final POWER_STAGE=final || status=1; \
 	exit $$status
