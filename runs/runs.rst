@@ -1,9 +1,11 @@
 Runs
 ====
 
-Each row is one run of the flow from synthesis. Setup is at SS in func mode and hold at FF, both with ideal clocks
-before the clock tree, and both rest on the typical-only SRAM views, so they are estimates. Area is the placed
-standard-cell area without taps.
+Each row is one run of the flow from synthesis. Setup is at SS in func mode and hold at FF. Rows that stop at
+detailed placement have ideal clocks, and routed rows give the sign-off command's extracted figures. Every figure
+rests on the typical-only SRAM views, so all are estimates. Area is the standard-cell area without taps, placed or
+routed as the stage says. ``signoff.csv`` holds the main figures of the last whole run and is written by
+``make signoff SIGNOFF_FLAGS=--record``.
 
 .. list-table::
    :header-rows: 1
@@ -78,3 +80,23 @@ standard-cell area without taps.
      - none
      - 0
      - 8,691
+   * - :doc:`signoff_drop`
+     - ``83ade37``
+     - GDS, whole sign-off
+     - 59,956
+     - +59.9 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - none
+     - 0
+     - 8,715
+   * - :doc:`signoff_pass`
+     - ``479e4d2``
+     - GDS, whole sign-off, SIGNOFF PASS
+     - 60,604
+     - +57.8 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - none
+     - 0
+     - 8,729
