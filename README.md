@@ -87,7 +87,8 @@ Flat timing across a hierarchy does not apply: the block is one flat level.
 The installed tools the project needs are the four team tools listed in [tools/README.rst](tools/README.rst),
 OpenROAD, Verilator, KLayout and the sign-off command `signoff`, which judges the block. `make` runs the flow from
 synthesis through detailed placement, with the timing report, the floorplan check and the picture; the build folder
-is `build/`.
+is `build/`. `make views` continues through the clock tree, routing, fill, the ECO stage and the GDS merge to the
+hand-off views, and `make runs-pictures` scales the placed and routed pictures for `runs/` with ImageMagick.
 
 ## Checks
 
