@@ -65,8 +65,9 @@ Flat timing across a hierarchy does not apply: the block is one flat level.
   pins.
 - The trunk's non-default rule doubles the spacing only, because the kit's width tables allow no doubled width on M5
   to M7.
-- CI takes about 28 minutes (1,666 s in the last run of record, before the function checks got twelve cores), over
-  the 20 aimed at, mostly in the bench and mutant builds.
+- CI took 19 minutes 51 seconds on a clean clone of `57a054e` with an empty home folder (`ci: 6 passed, 0
+  failed`), at the 20 aimed at. Most of it is the bench, coverage and mutant builds (845 s) and the early sign-off
+  (263 s).
 
 ## Layout of the repository
 
