@@ -12,8 +12,7 @@ The block is signed off: `make signoff` from a clean checkout of `479e4d2` rebui
 ended SIGNOFF PASS with 27 checks passed ([record](runs/signoff_pass.rst)). `signoff/pending` is empty. The
 project's own checks ran after it in the same target and passed. The idle-power check there read the placed netlist
 by mistake (fixed in the target since), so its figure below comes from a rerun on the routed netlist of the same
-layout. All timing and power figures rest on the
-typical-only SRAM views and are estimates.
+layout. All timing and power figures rest on the typical-only SRAM views and are estimates.
 
 ## RTL freeze
 
@@ -57,8 +56,8 @@ Flat timing across a hierarchy does not apply: the block is one flat level.
   removes the clear of the request synchronizer while the other side is in reset; it shows only if the
   reset-release synchronizer resolves a cycle before the request synchronizer, which equal two-flop synchronizers
   in simulation never do, so that guard against a replayed access is untested. 31 needs a live value slot after
-  dead ones, which the level reader never produces. No formal check of the handshake with uneven synchronizer delay
-  has been run.
+  dead ones, which the level reader, read line by line, never produces; no proof of that was run. No formal check
+  of the handshake with uneven synchronizer delay has been run either.
 - The idle-power check takes its activity from the RTL simulation of the workload, mapped onto the routed netlist
   with extracted parasitics, so its figure is an estimate.
 - `fakeram_256x64` and `fakeram_32x46` have no layout in the kit. DRC and LVS take them as black boxes with their LEF
