@@ -82,3 +82,7 @@ POWER_STAGE=final`` on the same build), it gave::
 Its activity comes from the RTL run of the workload, annotated by name on registers, clock-gate outputs, macro
 outputs and inputs, with the rest propagated by the timer, so the figure is an estimate. ``make signoff`` now passes
 the routed stage to the check.
+
+With the bench of ``92ae2cc`` (which adds the test of ``5647c1a``), ``signoff run --only gatesim,bench`` on the same
+build passed bench 15 of 15 and gatesim 22 of 22, so the new test also holds on the synthesized and routed netlists
+from every start.
