@@ -231,9 +231,9 @@ result clock_trunk_layers [expr {[llength $violations] == 0 && [llength $unroute
     [llength $violations] [llength $unrouted] $trunk_count [dict get $per_port clk] [dict get $per_port hclk] $access]
 
 # rule 2: one site of padding on each side
-# A cell with five or more signal pins passes when, on each side within its row, the nearest standard cell's edge is
-# at least one site away, or no cell stands on that side before the row ends (core edge, macro halo or the end of a
-# row cut at a macro). Two padded cells may share one free site between them.
+# Each padded cell owns one free site on each side, so two padded neighbours in a row need two free sites between
+# them and a padded cell beside any other cell needs one. A padded cell at the end of a row (core edge, macro halo or
+# a row cut at a macro) has nothing to keep clear on that side.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set rows {}
@@ -247,26 +247,28 @@ foreach inst [$block getInsts] {
 set padded 0
 set crowded {}
 dict for {y cells} $rows {
-  set cells [lsort -integer -index 0 $cells]
-  set count [llength $cells]
-  for {set index 0} {$index < $count} {incr index} {
-    lassign [lindex $cells $index] x0 x1 is_padded inst
-    if {!$is_padded} continue
-    incr padded
-    set left_gap [expr {$index > 0 ? $x0 - [lindex $cells [expr {$index - 1}] 1] : $site_width}]
-    set right_gap [expr {$index + 1 < $count ? [lindex $cells [expr {$index + 1}] 0] - $x1 : $site_width}]
-    if {$left_gap < $site_width || $right_gap < $site_width} {
-      lappend crowded [format "%s at %.3f %.3f, free %.3f um left and %.3f um right" [plain_name $inst] \
-        [microns $x0] [microns $y] [microns $left_gap] [microns $right_gap]]
+  set previous {}
+  foreach cell [lsort -integer -index 0 $cells] {
+    lassign $cell x0 x1 is_padded inst
+    incr padded $is_padded
+    if {[llength $previous] > 0} {
+      lassign $previous left_x0 left_x1 left_padded left_inst
+      set gap [expr {$x0 - $left_x1}]
+      set needed [expr {$left_padded + $is_padded}]
+      if {$gap < $needed * $site_width} {
+        lappend crowded [format "%s and %s at %.3f %.3f, %.3f um free where %d sites are needed" \
+          [plain_name $left_inst] [plain_name $inst] [microns $left_x1] [microns $y] [microns $gap] $needed]
+      }
     }
+    set previous $cell
   }
 }
 foreach line [lrange $crowded 0 19] {
   puts "padding short: $line"
 }
 result padding [expr {[llength $crowded] == 0 && $padded > 0}] \
-  [format "%d violations among %d cells with %d or more signal pins, site %.3f um" [llength $crowded] $padded \
-    $::env(PAD_MIN_PINS) [microns $site_width]]
+  [format "%d neighbour pairs too close among %d cells with %d or more signal pins, site %.3f um" \
+    [llength $crowded] $padded $::env(PAD_MIN_PINS) [microns $site_width]]
 
 # rule 3: reserved M7 tracks
 # Every fourth M7 track from the block origin is reserved, and so is every fourth track counted from the origin of
