@@ -12,11 +12,13 @@ IDLE_POWER_MAX_PCT := 15
 show_items = grep -E '^(PASS|FAIL)' $(1) || { tail -20 $(1); echo "$(1) has no result"; exit 1; }; \
   test $$(grep -c -E '^(PASS|FAIL)' $(1)) -eq $(2) || { echo "$(1) has not every result"; exit 1; }
 
-# the three manufacturability rules on the routed block
+# the three manufacturability rules on the routed block: $(1) is the database
+rules_check = mkdir -p $(CHECKS_DIR); \
+  status=0; RULES_DB=$(1) $(call layout_status,scripts/check_rules.tcl,$(CHECKS_DIR)/rules.log) || status=1; \
+  $(call show_items,$(CHECKS_DIR)/rules.log,3); exit $$status
+
 check-rules: $(BUILD)/$(RULES_STAGE).odb scripts/check_rules.tcl
-	@mkdir -p $(CHECKS_DIR)
-	@status=0; RULES_DB=$< $(call layout_status,scripts/check_rules.tcl,$(CHECKS_DIR)/rules.log) || status=1; \
-	$(call show_items,$(CHECKS_DIR)/rules.log,3); exit $$status
+	@$(call rules_check,$<)
 
 check-rules-fails: $(BUILD)/$(RULES_STAGE).odb scripts/check_rules.tcl
 	@mkdir -p $(CHECKS_DIR)
@@ -29,6 +31,22 @@ check-rules-fails: $(BUILD)/$(RULES_STAGE).odb scripts/check_rules.tcl
 	@grep -E '^FAIL' $(CHECKS_DIR)/rules_spoiled.log
 	@test $$(grep -c -E '^FAIL (clock_trunk_layers|padding|reserved_m7_tracks) ' $(CHECKS_DIR)/rules_spoiled.log) -eq 3 \
 	  || { echo "every rule must fail on the spoiled copy"; exit 1; }
+
+# rule faults for the sign-off command
+# A fault damages the routed database of a copied project in place, and the check then reads it as it stands. File
+# dates in a copy say nothing about the layout, so neither target has the database as a prerequisite, and nothing
+# here can start the flow again.
+.PHONY: rules-fault check-rules-as-built
+FAULT_DB ?= $(BUILD)/$(RULES_STAGE).odb
+
+rules-fault: tests/faults/rules_$(FAULT).tcl
+	@mkdir -p $(CHECKS_DIR)
+	FAULT_DB=$(FAULT_DB) $(call run_layout,$<,$(CHECKS_DIR)/fault_$(FAULT).log)
+	@grep '^planted' $(CHECKS_DIR)/fault_$(FAULT).log
+
+check-rules-as-built: scripts/check_rules.tcl
+	@test -f $(FAULT_DB) || { echo "$(FAULT_DB) is missing"; exit 1; }
+	@$(call rules_check,$(FAULT_DB))
 
 # starting utilization of the scan-inserted netlist in the floorplan
 check-utilization: $(BUILD)/$(UTILIZATION_STAGE).odb scripts/check_utilization_slvt.tcl

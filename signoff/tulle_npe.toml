@@ -73,3 +73,25 @@ reason = "the configuration request and its acknowledge are toggles, each throug
 scheme = "qualified"
 from = ["u_control.u_subordinate.request_addr", "u_control.u_subordinate.request_write", "u_control.u_subordinate.request_wdata", "u_control.u_config_regs.response_rdata"]
 reason = "held data of the configuration handshake: the request fields stay stable from the request toggle until the acknowledge returns and the read data from the acknowledge toggle until the next request, and each side captures them only on a synchronized toggle"
+
+# rule faults, each planted in the routed database, which the rules check then reads as it stands
+[[fault]]
+name = "trunk_wire_below_m5"
+build = "make rules-fault FAULT=trunk_below_m5"
+command = "make check-rules-as-built"
+says = "FAIL clock_trunk_layers"
+needs = ["build/flow/final.odb"]
+
+[[fault]]
+name = "padded_cells_share_a_site"
+build = "make rules-fault FAULT=padding_one_site"
+command = "make check-rules-as-built"
+says = "FAIL padding"
+needs = ["build/flow/final.odb"]
+
+[[fault]]
+name = "wire_on_reserved_m7_track"
+build = "make rules-fault FAULT=wire_on_reserved_track"
+command = "make check-rules-as-built"
+says = "FAIL reserved_m7_tracks"
+needs = ["build/flow/final.odb"]
