@@ -40,6 +40,8 @@ module npe_ahb_subordinate (
   logic        launch;
   logic        acknowledge_sync;
   logic        complete;
+  logic [13:0] address_addr;
+  logic        address_write;
 
   // the first synchronizer stage stays low from any hresetn pulse until the next edge
   assign reset_seen = ~early_reset_n;
@@ -103,13 +105,21 @@ module npe_ahb_subordinate (
     end
   end
 
-  // address and write data for the core
+  // address phase
   always_ff @(posedge hclk) begin
     if (take_address && accept) begin
-      request_addr <= ahb_haddr[15:2];
-      request_write <= ahb_hwrite;
+      address_addr <= ahb_haddr[15:2];
+      address_write <= ahb_hwrite;
     end
+  end
+
+  // request fields for the core
+  // they load only at launch, so a transfer taken after a short hresetn pulse cannot change the fields of a
+  // request whose toggle is still in flight
+  always_ff @(posedge hclk) begin
     if (launch) begin
+      request_addr <= address_addr;
+      request_write <= address_write;
       request_wdata <= ahb_hwdata;
     end
   end
