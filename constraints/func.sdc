@@ -69,9 +69,15 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
-# asynchronous resets
-# rst_n and hresetn assert without a clock and are released through two-flop synchronizers, so their paths are
-# only bounded in length
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-# their arrival is asynchronous, so there is no hold relation with either clock
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+# fabric reset
+# AHB releases HRESETn synchronously to HCLK, and the first stage of its synchronizer clears the address-phase
+# capture and drives ahb_hreadyout, so the release is timed as an AHB input with recovery and removal checked
+set_input_delay {*}$fabric_edge -max 1000 [get_ports hresetn]
+set_input_delay {*}$fabric_edge -min 0 [get_ports hresetn]
+
+# core reset
+# rst_n asserts without a clock and is released through a two-flop synchronizer, so its paths are only bounded in
+# length
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# its arrival is asynchronous, so there is no hold relation with either clock
+set_false_path -hold -from [get_ports rst_n]

@@ -53,12 +53,6 @@ modes = ["func"]
 reason = "the core reset asserts asynchronously and is released through a two-flop reset synchronizer in the core domain"
 
 [[crossing]]
-scheme = "other"
-from = ["hresetn"]
-modes = ["func"]
-reason = "AHB releases HRESETn synchronously to HCLK, so the first stage of the fabric reset synchronizer, which rises at the first edge after release, also clears the address-phase capture and forces ahb_hreadyout high; a transfer in the first cycle after the reset is then taken (review case S2); the stretched reset behind the second stage serves the rest of the fabric side"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_control.u_clock_reset.u_core_stretch.released", "u_control.u_clock_reset.u_fabric_stretch.released"]
 reason = "each domain learns that the other has left reset through a two-flop synchronizer, and clears its side of the configuration handshake until then"
