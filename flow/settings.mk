@@ -129,15 +129,16 @@ GUIDE_ACCESS_REACH := 1.2
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 DIODE_CELL :=
 
-# fill, without decaps, whose leakage would count against the idle power; each threshold flavour has its own
-# fillers, since a gap takes the implant of the cells beside it
-FILL_CELLS := $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+# fill, decaps first and the largest that fits, then plain fillers for the gaps of one and two sites; each threshold
+# flavour has its own, since a gap takes the implant of the cells beside it
+DECAP_CELLS := $(foreach size,10 6 4 2 1,$(foreach vt,$(VT_TAGS),DECAPx$(size)_ASAP7_75t_$(vt)))
+FILL_CELLS := $(DECAP_CELLS) $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # ECO on the routed block
 ECO_HOLD_MARGIN := 5
 
 # final block and GDS
-NETLIST_REMOVE_CELLS := FILLER* TAPCELL*
+NETLIST_REMOVE_CELLS := FILLER* DECAP* TAPCELL*
 LAYER_MAP_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_ALLOW_EMPTY := fakeram_.*
