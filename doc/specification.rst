@@ -251,10 +251,14 @@ synchronizer and stretch counter are clocked ahead of the gate. The wake flag is
 and the core reset with two edges after it. ``ready_enable`` is the OR of ``lvl_valid``, ``val_valid`` and ``busy``,
 all of which also wake the core, so a ready flop can be high only while the next edge reaches it.
 
-``hclk`` has no gate. The AHB-Lite address phase capture and ``ahb_hreadyout`` are reset straight from ``hresetn``
-so that a transfer in the first cycle after it is taken. The rest of the fabric side uses its stretched reset. The
-crossing is a toggle request with held data from fabric to core and a toggle acknowledge with held read data back,
-each through a two-flop synchronizer. Each side clears its handshake state while the other side's reset,
+``hclk`` has no gate. The AHB-Lite address phase capture and ``ahb_hreadyout`` are reset from the first stage of
+the fabric reset synchronizer, so that a transfer in the first cycle after ``hresetn`` rises is taken. This relies on
+AHB releasing ``hresetn`` synchronously to ``hclk``, so the release is timed as an AHB-Lite input (1.0 ns), which
+checks recovery and removal at that stage. The rest of the fabric side uses its stretched reset. The crossing is a
+toggle request with held data from fabric to core and a toggle acknowledge with held read data back, each through a
+two-flop synchronizer. The address phase is captured in a register of its own, and the request's address, direction
+and write data load only when the request toggles. They therefore stay stable from the toggle until the acknowledge
+returns or the request is cleared, also when a short ``hresetn`` pulse lets a new address phase in meanwhile. Each side clears its handshake state while the other side's reset,
 synchronized into its own domain, is asserted, and the stretch of each reset outlasts the other side's
 synchronizer, so a short reset pulse cannot replay an access.
 
@@ -294,7 +298,9 @@ mirrored copy keeps every fourth M7 track, counted from its origin, on the chip'
 number of eight-row groups (2.16 um), which keeps the macros' M4 pins on their tracks. The width is the smallest such
 value at which the standard-cell area of the scan-inserted netlist is at most 52% of the core area less the macros
 and their halos, and at which the outline is within 0.5% of 3:2. The scan-inserted netlist has 8,045.5 um2 of
-standard cells against 15,724.2 um2 of free core, which is 51.2%.
+standard cells, which at 52% need 15,472 um2 of free core. The smallest outline that meets this and the steps above
+leaves 15,724.2 um2 of free core (51.2%) and has an area of 213.280 x 142.560 = 30,405.2 um2, which is the die-area
+limit of the block (at most 30,406 um2). The outline stays fixed while the RTL is frozen.
 
 The sixteen ``fakeram_256x64`` macros stand upright in a north row along the top of the core and a south row along
 its bottom. From west to east each row holds a level-buffer pair, two bitmap pairs and a result-FIFO pair. The two
@@ -325,7 +331,13 @@ M7 and never M8 or M9. The static drop limit is 2% of the 0.7 V supply on each n
 
 Every fourth M7 track, counted from the block origin, is blocked over the full height before any routing, for supply
 vias as well as signals, so the M7 straps sit between reserved tracks. Every standard cell with five or more signal
-pins gets one site of placement padding on each side, which covers the scan flops and most complex gates.
+pins gets one site of placement padding on each side, which covers the scan flops and most complex gates. Two padded
+neighbours are therefore at least two free sites apart.
+
+Free sites are filled with the kit's decap cells, the largest that fits first (``DECAPx10`` down to ``DECAPx1``, in the
+threshold flavour of the neighbouring cells), and the gaps of one and two sites with plain fillers. The decaps hold
+up the supply when the root gate wakes the whole core within three cycles. The kit has no Liberty view of them, so
+their leakage is not in the timing or power reports and is added from SPICE figures of the kit's cell netlists.
 
 Scan
 ----
