@@ -35,7 +35,8 @@ VIEWS := $(BUILD)/views
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
 $(VIEWS)/$(TOP)_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl $(FUNC_SDC)
 	VIEW_CORNER=$* $(call run_layout,flow/views.tcl,$(BUILD)/views_$*.log)
-$(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP)_slow.lib
+$(VIEWS)/$(TOP).lef: $(BUILD)/final.odb flow/abstract.tcl flow/common.tcl flow/settings.mk
+	$(call run_layout,flow/abstract.tcl,$(BUILD)/abstract.log)
 $(VIEWS)/$(TOP).%: $(BUILD)/final.%
 	@mkdir -p $(@D)
 	cp $< $@

@@ -26,6 +26,3 @@ read_sdc $views/func_views.sdc
 read_spef $build/final.spef
 
 write_timing_model -library_name $::env(TOP)_$corner $views/$::env(TOP)_$corner.lib
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$::env(TOP).lef
-}
