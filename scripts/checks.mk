@@ -103,3 +103,27 @@ idle-power idle-power-fails: $(POWER_BENCH) $(BUILD)/$(POWER_STAGE).odb $(POWER_
 	  if [ $$status -eq 0 ]; then echo "the idle power check passed a clock that never stops"; exit 1; fi; \
 	  grep -q '^FAIL idle_power ' $(POWER_DIR)/$@.log; \
 	else exit $$status; fi
+
+# the abstract against the routed block: reserved M7 tracks open in R0 and MY, pins, pin access, obstruction, outline
+.PHONY: check-abstract check-abstract-fails
+ABSTRACT_STAGE ?= final
+ABSTRACT_LEF ?= $(BUILD)/views/$(TOP).lef
+
+check-abstract: $(BUILD)/$(ABSTRACT_STAGE).odb $(ABSTRACT_LEF) scripts/check_abstract.tcl
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; ABSTRACT_DB=$< ABSTRACT_LEF=$(ABSTRACT_LEF) \
+	  $(call layout_status,scripts/check_abstract.tcl,$(CHECKS_DIR)/abstract.log) || status=1; \
+	$(call show_items,$(CHECKS_DIR)/abstract.log,7); exit $$status
+
+# the stock abstract, which obstructs the whole of M7, must fail on the reserved tracks
+check-abstract-fails: $(BUILD)/$(ABSTRACT_STAGE).odb scripts/check_abstract.tcl
+	@mkdir -p $(CHECKS_DIR)
+	ABSTRACT_DB=$< ABSTRACT_SPOIL_OUT=$(CHECKS_DIR)/abstract_spoiled.lef \
+	  $(call run_layout,scripts/check_abstract.tcl,$(CHECKS_DIR)/abstract_spoil.log)
+	@grep '^spoiled' $(CHECKS_DIR)/abstract_spoil.log
+	@if ABSTRACT_DB=$< ABSTRACT_LEF=$(CHECKS_DIR)/abstract_spoiled.lef \
+	    $(call layout_status,scripts/check_abstract.tcl,$(CHECKS_DIR)/abstract_spoiled.log); then \
+	  echo "the abstract check passed the stock abstract"; exit 1; fi
+	@$(call show_items,$(CHECKS_DIR)/abstract_spoiled.log,7)
+	@grep -q -E '^FAIL reserved_m7_tracks ' $(CHECKS_DIR)/abstract_spoiled.log \
+	  || { echo "the reserved tracks must fail on the stock abstract"; exit 1; }
