@@ -127,3 +127,28 @@ check-abstract-fails: $(BUILD)/$(ABSTRACT_STAGE).odb scripts/check_abstract.tcl
 	@$(call show_items,$(CHECKS_DIR)/abstract_spoiled.log,7)
 	@grep -q -E '^FAIL reserved_m7_tracks ' $(CHECKS_DIR)/abstract_spoiled.log \
 	  || { echo "the reserved tracks must fail on the stock abstract"; exit 1; }
+
+# timing by endpoint class on the routed block, setup at SS and hold at FF, one corner a session as sign-off times it
+# The routed block is read as it stands and is no prerequisite, so that a copied layout never starts the flow.
+.PHONY: timing-classes
+CLASSES_SESSIONS := func_slow func_fast shift_slow shift_fast
+# flat timing at a top reads hold up to 6 ps worse inside a block than alone, so a hold class under this is marked
+CLASSES_TOP_HOLD_MARGIN := 6
+CLASSES_REPORT := $(BUILD)/reports/timing_classes.rpt
+
+timing-classes: scripts/timing_classes.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	@for file in $(BUILD)/final.odb $(BUILD)/final.spef; do test -f $$file || { echo "$$file is missing"; exit 1; }; done
+	@mkdir -p $(dir $(CLASSES_REPORT)) $(CHECKS_DIR)
+	@rm -f $(CLASSES_REPORT) $(CHECKS_DIR)/classes_*.rpt
+	@for session in $(CLASSES_SESSIONS); do \
+	  CLASSES_MODE=$${session%_*} CLASSES_CORNER=$${session#*_} CLASSES_DB=$(BUILD)/final.odb \
+	    CLASSES_SPEF=$(BUILD)/final.spef CLASSES_OUT=$(CHECKS_DIR)/classes_$$session.rpt \
+	    $(call run_layout,scripts/timing_classes.tcl,$(CHECKS_DIR)/classes_$$session.log); \
+	done
+	@{ printf '%-18s %-5s %-5s %-6s %9s %8s %8s %-8s %s\n' class mode check corner worst_ps under_10 under_20 \
+	    top_hold 'endpoint, startpoint'; \
+	  cat $(foreach session,$(CLASSES_SESSIONS),$(CHECKS_DIR)/classes_$(session).rpt); \
+	  short=$$(awk '$$8 == "short" {print $$1 "/" $$2}' $(CHECKS_DIR)/classes_*_fast.rpt | xargs); \
+	  echo "hold classes under $(CLASSES_TOP_HOLD_MARGIN) ps: $${short:-none}"; } > $(CLASSES_REPORT).tmp
+	@mv $(CLASSES_REPORT).tmp $(CLASSES_REPORT)
+	@cat $(CLASSES_REPORT)
