@@ -152,3 +152,20 @@ timing-classes: scripts/timing_classes.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	  echo "hold classes under $(CLASSES_TOP_HOLD_MARGIN) ps: $${short:-none}"; } > $(CLASSES_REPORT).tmp
 	@mv $(CLASSES_REPORT).tmp $(CLASSES_REPORT)
 	@cat $(CLASSES_REPORT)
+
+# hand-off reports beside the views, after the sign-off command has judged this layout: the rules and idle-power
+# checks, the static drop of each rail from the sign-off report, and the scan chains as routed
+.PHONY: handoff-reports
+SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+
+handoff-reports: RULES_STAGE := final
+handoff-reports: POWER_STAGE := final
+handoff-reports: check-rules idle-power $(BUILD)/final.odb $(BUILD)/final.def scripts/scan_table.tcl \
+  scripts/handoff_reports.py
+	@mkdir -p $(VIEWS) $(CHECKS_DIR)
+	@rm -f $(foreach report,rules idle_power static_drop scan_chains,$(VIEWS)/$(TOP)_$(report).rpt)
+	python3 scripts/handoff_reports.py rules $(CHECKS_DIR)/rules.log $(VIEWS)/$(TOP)_rules.rpt
+	python3 scripts/handoff_reports.py idle-power $(POWER_DIR)/idle-power.log $(VIEWS)/$(TOP)_idle_power.rpt
+	python3 scripts/handoff_reports.py drop $(SIGNOFF_REPORT) $(BUILD)/final.def $(VIEWS)/$(TOP)_static_drop.rpt
+	SCAN_TABLE_DB=$(BUILD)/final.odb SCAN_TABLE_OUT=$(VIEWS)/$(TOP)_scan_chains.rpt \
+	  $(call run_layout,scripts/scan_table.tcl,$(CHECKS_DIR)/scan_table.log)
