@@ -89,3 +89,20 @@ build = "make rules-fault FAULT=wire_on_reserved_track"
 command = "make check-rules-as-built"
 says = "FAIL reserved_m7_tracks"
 needs = ["build/flow/final.odb"]
+
+# bench faults, each putting back one hazard of the design review
+[[fault]]
+patch = "tests/faults/result_page_release.patch"
+fails = "bench:test=rows"
+
+[[fault]]
+patch = "tests/faults/chunk_end_flush.patch"
+fails = "bench:test=short"
+
+[[fault]]
+patch = "tests/faults/request_sync_gated.patch"
+fails = "bench:test=config"
+
+[[fault]]
+patch = "tests/faults/first_transfer_after_reset.patch"
+fails = "bench:test=fabric_reset"
