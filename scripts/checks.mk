@@ -169,3 +169,20 @@ handoff-reports: check-rules idle-power $(BUILD)/final.odb $(BUILD)/final.def sc
 	python3 scripts/handoff_reports.py drop $(SIGNOFF_REPORT) $(BUILD)/final.def $(VIEWS)/$(TOP)_static_drop.rpt
 	SCAN_TABLE_DB=$(BUILD)/final.odb SCAN_TABLE_OUT=$(VIEWS)/$(TOP)_scan_chains.rpt \
 	  $(call run_layout,scripts/scan_table.tcl,$(CHECKS_DIR)/scan_table.log)
+
+# decap capacitance and leakage from the kit's transistor netlists, with their totals over a placed block
+# DECAP_LAYOUT takes a database, a DEF or a list of masters with their instance counts. It is read as it stands and
+# is no prerequisite, so that a copied layout never starts the flow.
+.PHONY: decap-figures
+DECAP_DIR := $(CHECKS_DIR)/decap
+DECAP_LAYOUT ?= $(BUILD)/final.odb
+DECAP_MASTERS = $(if $(filter %.odb,$(DECAP_LAYOUT)),$(DECAP_DIR)/masters.txt,$(DECAP_LAYOUT))
+
+decap-figures: scripts/decap_figures.py scripts/decap_count.tcl
+	@test -f $(DECAP_LAYOUT) || { echo "$(DECAP_LAYOUT) is missing"; exit 1; }
+	@mkdir -p $(DECAP_DIR)
+	@rm -f $(DECAP_DIR)/masters.txt
+	$(if $(filter %.odb,$(DECAP_LAYOUT)),DECAP_DB=$(DECAP_LAYOUT) DECAP_COUNTS=$(DECAP_DIR)/masters.txt \
+	  $(call run_layout,scripts/decap_count.tcl,$(DECAP_DIR)/count.log))
+	python3 scripts/decap_figures.py --out $(DECAP_DIR) --jobs $(THREADS) --lef $(TECH_LEF) $(CELL_LEFS) \
+	  --cells $(DECAP_CELLS) --layout $(DECAP_MASTERS)
