@@ -429,5 +429,8 @@ Sleep
 -----
 
 The core stops its own clock when it is idle: no input valid, no work in flight and no configuration access pending.
-``lvl_ready`` and ``val_ready`` are then low. The first transfer after sleep is taken two or three cycles after a
-valid rises. An AHB access wakes the core. The fabric clock is never stopped.
+It sleeps from the third edge of ``clk`` after the last result beat is taken, as long as both input valids stay low,
+no AHB transfer is in its data phase and ``hresetn`` has been high for eight ``hclk`` cycles. ``lvl_ready`` and
+``val_ready`` are low from the second edge. While the core sleeps, the first transfer is taken at exactly the third
+edge after its valid rises. A valid that rises before the second edge after the last result beat finds its ready
+high and is taken at the next edge. An AHB access wakes the core. The fabric clock is never stopped.

@@ -262,6 +262,23 @@ returns or the request is cleared, also when a short ``hresetn`` pulse lets a ne
 synchronized into its own domain, is asserted, and the stretch of each reset outlasts the other side's
 synchronizer, so a short reset pulse cannot replay an access.
 
+Clock gating
+------------
+
+The root gate passes an edge of ``clk`` exactly when the wake flag was set at the edge before. The flag is set at
+every edge at which one of its terms above is high and cleared at every other edge.
+
+Let T be the edge at which the last result beat is taken, with both input valids low and no configuration access or
+reset in progress. ``busy`` falls at T+1 and the flag is cleared at T+2, so the gate passes T+1 and T+2 and stops
+every edge from T+3 on. The ready flops, which ``busy`` holds high until then, fall at T+2, so ``lvl_ready`` and
+``val_ready`` are low whenever the gate is shut. A configuration access sets the flag at every edge from the one
+after its request synchronizer shows the toggle to the one at which the acknowledge toggles, which comes before the
+fabric ends the transfer.
+
+A valid that is first high at edge W sets the flag at W. When the gate is shut, it passes W+1, where the ready flop
+rises, and the first transfer is taken at W+2, the third edge after the valid rose. A valid first high at T+1 or T+2
+finds its ready flop still high and is taken at that edge.
+
 Clock tree
 ----------
 
