@@ -30,20 +30,40 @@ $(FINAL_FILES) &: $(BUILD)/eco.odb flow/final.tcl flow/stream_gds.py $(BACKEND_D
 	$(call run_layout,flow/final.tcl,$(BUILD)/final.log)
 final gds: $(BUILD)/final.gds
 
-# hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
-VIEWS := $(BUILD)/views
-VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
-$(VIEWS)/$(TOP)_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl $(FUNC_SDC)
-	VIEW_CORNER=$* $(call run_layout,flow/views.tcl,$(BUILD)/views_$*.log)
+# hand-off views: GDS, LEF, Liberty for each mode and corner, netlist, SPEF and SDC
+VIEWS ?= $(BUILD)/views
+VIEW_INPUTS := $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.spef flow/views.tcl flow/common.tcl
+FUNC_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+SHIFT_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_shift_$(corner).lib)
+VIEW_LIBS := $(FUNC_VIEW_LIBS) $(SHIFT_VIEW_LIBS)
+$(FUNC_VIEW_LIBS): $(VIEWS)/$(TOP)_%.lib: $(VIEW_INPUTS) $(FUNC_SDC)
+	@mkdir -p $(@D)
+	VIEW_KIND=liberty VIEW_MODE=func VIEW_CORNER=$* $(call run_layout,flow/views.tcl,$(VIEWS)/liberty_func_$*.log)
+$(SHIFT_VIEW_LIBS): $(VIEWS)/$(TOP)_shift_%.lib: $(VIEW_INPUTS) $(SHIFT_SDC)
+	@mkdir -p $(@D)
+	VIEW_KIND=liberty VIEW_MODE=shift VIEW_CORNER=$* $(call run_layout,flow/views.tcl,$(VIEWS)/liberty_shift_$*.log)
 $(VIEWS)/$(TOP).lef: $(BUILD)/final.odb flow/abstract.tcl flow/common.tcl flow/settings.mk
 	$(call run_layout,flow/abstract.tcl,$(BUILD)/abstract.log)
 $(VIEWS)/$(TOP).%: $(BUILD)/final.%
 	@mkdir -p $(@D)
 	cp $< $@
-$(VIEWS)/%.sdc: constraints/%.sdc
+
+# SDC of each mode resolved at each corner by the sign-off timer, whose clock arrivals differ from the layout tool's
+# by up to a picosecond
+CORNER_SDCS := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(mode)_$(corner).sdc))
+$(CORNER_SDCS): $(VIEWS)/%.sdc: $(VIEW_INPUTS) $(FUNC_SDC) $(SHIFT_SDC)
 	@mkdir -p $(@D)
-	cp $< $@
-views: $(VIEW_LIBS) $(VIEWS)/$(TOP).lef $(addprefix $(VIEWS)/$(TOP).,gds v spef) $(VIEWS)/func.sdc $(VIEWS)/shift.sdc
+	VIEW_KIND=sdc VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) \
+	  $(call run_view,flow/views.tcl,$(VIEWS)/sdc_$*.log)
+	@if grep -E '$(subst $(eval) ,|,$(UNMATCHED_CODES))' $(VIEWS)/sdc_$*.log; then \
+	  echo "$(VIEWS)/sdc_$*.log: a constraint matches nothing"; rm -f $@; exit 1; fi
+
+# the hand-off SDC of each mode, from its slow and fast corners
+$(VIEWS)/func.sdc $(VIEWS)/shift.sdc: $(VIEWS)/%.sdc: $(VIEWS)/%_slow.sdc $(VIEWS)/%_fast.sdc
+	VIEW_KIND=pair VIEW_MODE=$* tclsh flow/views.tcl || { rm -f $@; exit 1; }
+
+views: $(VIEW_LIBS) $(VIEWS)/$(TOP).lef $(addprefix $(VIEWS)/$(TOP).,gds v spef) $(CORNER_SDCS) $(VIEWS)/func.sdc \
+  $(VIEWS)/shift.sdc
 
 # a clean rebuild of every stage, then the sign-off command and the project's own checks on the routed block; all
 # run, and any failure fails the target

@@ -1,19 +1,128 @@
 source flow/common.tcl
-set build $::env(BUILD)
-set views $build/views
-set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
+set views $::env(VIEWS)
 file mkdir $views
+
+# the hand-off SDC of a mode takes its setup delays from the slow corner and its hold delays from the fast one, where
+# the specification sets its setup and hold targets
+if {$::env(VIEW_KIND) eq "pair"} {
+  foreach corner {slow fast} {
+    set channel [open $views/${mode}_$corner.sdc]
+    set lines($corner) [lrange [split [string trimright [read $channel] "\n"] "\n"] 1 end]
+    close $channel
+  }
+  if {[llength $lines(slow)] != [llength $lines(fast)]} {
+    error "the slow and fast SDC of $mode differ in length"
+  }
+  set delay {^set_(input|output)_delay \S+ }
+  set target [open $views/$mode.sdc w]
+  puts $target "# port delays resolved for setup at the slow corner and for hold at the fast corner"
+  foreach slow $lines(slow) fast $lines(fast) {
+    regsub $delay $slow {} slow_rest
+    regsub $delay $fast {} fast_rest
+    if {$slow_rest ne $fast_rest} {
+      error "the slow and fast SDC of $mode differ beyond their delays: $slow"
+    }
+    puts $target [expr {[regexp $delay $fast] && [regexp { -min } $fast] ? $fast : $slow}]
+  }
+  close $target
+  exit
+}
+
+set corner $::env(VIEW_CORNER)
 
 # one corner a session, so that no view takes another corner's delays
 foreach lib [concat [env_list [string toupper $corner]_LIBS] [env_list MACRO_LIBS]] {
   read_liberty $lib
 }
-read_db $build/final.odb
-set_wire_values
 
-# the views are timed without the outside driver, which would otherwise count into every arc of the model
-set source [open $::env(FUNC_SDC)]
-set constraints [open $views/func_views.sdc w]
+# the sign-off timer reads the netlist, because the database comes from a newer release of the layout tool than it
+# can read
+if {$::env(VIEW_KIND) eq "sdc"} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat [env_list CELL_LEFS] [env_list MACRO_LEFS]] {
+    read_lef $lef
+  }
+  read_verilog $::env(BUILD)/final.v
+  link_design $::env(TOP)
+} else {
+  read_db $::env(BUILD)/final.odb
+  set_wire_values
+}
+
+# parasitics ahead of the constraints, as sign-off reads them, so that the mean clock arrival is taken on the
+# extracted tree
+read_spef $::env(BUILD)/final.spef
+set ::clock_tree_built 1
+set sdc $::env([string toupper $mode]_SDC)
+
+# clock arrival at a register clock pin of this corner, {early late}
+proc clock_arrival {clock pin} {
+  set pin [get_pins $pin]
+  set clocks [lmap reaching [get_property $pin clocks] {get_name $reaching}]
+  if {$clocks ne [list $clock]} {
+    error "[get_full_name $pin] is reached by {$clocks}, not by $clock alone"
+  }
+  return [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+}
+
+# hand-off SDC: every port delay that counts from a register's clock arrival becomes a number from the clock edge at
+# the port, with the late arrival for setup and the early one for hold, as the timer takes a reference pin
+if {$::env(VIEW_KIND) eq "sdc"} {
+  read_sdc $sdc
+  set written $views/${mode}_${corner}_written.sdc
+  write_sdc -no_timestamp $written
+  set channel [open $written]
+  set lines [split [string trimright [read $channel] "\n"] "\n"]
+  close $channel
+  file delete $written
+
+  set delay_pattern {^(set_input_delay|set_output_delay) (\S+) -clock \[get_clocks \{(\S+)\}\] ((?:-(?:min|max|rise|fall|add_delay) )*)-reference_pin \[get_pins \{(.+)\}\] ((?:-(?:min|max|rise|fall|add_delay) )*)\[get_ports \{(.+)\}\]$}
+  set items {}
+  set groups {}
+  foreach line $lines {
+    if {[string match "#*" $line] || [string match "current_design *" $line]} continue
+    if {![string match "*-reference_pin*" $line]} {
+      lappend items [list line $line]
+      continue
+    }
+    if {![regexp $delay_pattern $line -> command value clock before pin after port]} {
+      error "cannot resolve the reference pin of: $line"
+    }
+    set options [string trim "$before$after"]
+    set side [expr {"-max" in $options ? "max" : ("-min" in $options ? "min" : "")}]
+    if {$side eq ""} {
+      error "a port delay without -min or -max: $line"
+    }
+    set key [list $command $value $clock $options $pin $side]
+    if {![dict exists $groups $key]} {
+      lappend items [list group $key]
+    }
+    dict lappend groups $key $port
+  }
+
+  set target [open $views/${mode}_${corner}.sdc w]
+  puts $target [format "# port delays resolved at the %s corner, mean clock insertion clk %.1f ps, hclk %.1f ps" \
+    $corner [mean_clock_arrival clk] [mean_clock_arrival hclk]]
+  foreach item $items {
+    lassign $item kind content
+    if {$kind eq "line"} {
+      puts $target $content
+      continue
+    }
+    lassign $content command value clock options pin side
+    lassign [clock_arrival $clock $pin] early late
+    set latency [expr {$side eq "max" ? $late : $early}]
+    set resolved [format %.3f [expr {$command eq "set_input_delay" ? $value + $latency : $value - $latency}]]
+    puts $target "$command $resolved -clock \[get_clocks {$clock}\] $options \[get_ports {[dict get $groups $content]}\]"
+  }
+  close $target
+  exit
+}
+
+# timing model, without the outside driver, which would otherwise count into every arc of the model
+set source [open $sdc]
+set constraints [open $views/${mode}_${corner}_model.sdc w]
 foreach line [split [read $source] "\n"] {
   if {![string match "set_driving_cell *" [string trim $line]]} {
     puts $constraints $line
@@ -21,8 +130,7 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $constraints
-set ::clock_tree_built 1
-read_sdc $views/func_views.sdc
-read_spef $build/final.spef
+read_sdc $views/${mode}_${corner}_model.sdc
 
-write_timing_model -library_name $::env(TOP)_$corner $views/$::env(TOP)_$corner.lib
+set name [expr {$mode eq "func" ? "$::env(TOP)_$corner" : "$::env(TOP)_${mode}_$corner"}]
+write_timing_model -library_name $name $views/$name.lib

@@ -186,3 +186,55 @@ decap-figures: scripts/decap_figures.py scripts/decap_count.tcl
 	  $(call run_layout,scripts/decap_count.tcl,$(DECAP_DIR)/count.log))
 	python3 scripts/decap_figures.py --out $(DECAP_DIR) --jobs $(THREADS) --lef $(TECH_LEF) $(CELL_LEFS) \
 	  --cells $(DECAP_CELLS) --layout $(DECAP_MASTERS)
+
+# hand-off SDC read back on the routed block, and each timing view in place of the block, both timed by OpenSTA as
+# the chip reads them; each table is measured afresh in a session of its own, so several can run with make -j
+.PHONY: check-views-sdc check-views-timing
+VIEW_CHECK_DIR ?= $(VIEWS)/check
+VIEW_CHECK_CORNERS := slow fast
+# the hand-off SDC is resolved by the sign-off timer, and this timer's own release reads the project's SDC with the
+# core clock's reference arrival up to 0.16 ps away from it
+VIEW_SDC_TOLERANCE_PS := 0.2
+# the model's tables are interpolated at the outside driver's slew and the port loads, which moves port slack by
+# well under a picosecond; a few ps stays a pass
+VIEW_TIMING_TOLERANCE_PS := 3
+VIEW_TIMER := sta
+
+view_check_sdc = $(if $(filter project,$(1)),constraints/$(2).sdc,$(VIEWS)/$(1).sdc)
+VIEW_SDC_TABLES := $(foreach mode,func shift,$(foreach corner,$(VIEW_CHECK_CORNERS),\
+  $(foreach sdc,project $(mode) $(mode)_$(corner),$(VIEW_CHECK_DIR)/flat_$(mode)_$(sdc)_$(corner).tsv)))
+VIEW_MODEL_TABLES := $(foreach mode,func shift,$(foreach corner,$(VIEW_CHECK_CORNERS),\
+  $(VIEW_CHECK_DIR)/view_$(mode)_$(corner).tsv))
+
+# measure: mode, SDC name, corner, flat or view, and the view's Liberty
+define measure_views
+@for file in $(BUILD)/final.v $(BUILD)/final.spef $(call view_check_sdc,$(2),$(1)) $(strip $(5)); do \
+  test -f $$file || { echo "$$file is missing"; exit 1; }; done
+@mkdir -p $(@D)
+@VIEW_CHECK_STEP=measure VIEW_CHECK_MODE=$(1) VIEW_CHECK_CORNER=$(3) VIEW_CHECK_KIND=$(4) VIEW_CHECK_LIB=$(strip $(5)) \
+  VIEW_CHECK_SDC=$(call view_check_sdc,$(2),$(1)) VIEW_CHECK_OUT=$@ \
+  $(VIEW_TIMER) -no_splash -threads $(THREADS) -exit scripts/check_views.tcl > $(@:.tsv=.log) 2>&1 \
+  || { tail -20 $(@:.tsv=.log); rm -f $@; exit 1; }
+@if grep -E '^(Warning|Error)' $(@:.tsv=.log) | grep -v '^Warning 1212: .*timing group from output port'; then \
+  echo "$(@:.tsv=.log): a warning or error in the timer session"; rm -f $@; exit 1; fi
+endef
+
+$(VIEW_SDC_TABLES): $(VIEW_CHECK_DIR)/flat_%.tsv: scripts/check_views.tcl FORCE
+	$(call measure_views,$(firstword $(subst _, ,$*)),$(patsubst $(firstword $(subst _, ,$*))_%_$(lastword \
+	  $(subst _, ,$*)),%,$*),$(lastword $(subst _, ,$*)),flat,)
+
+$(VIEW_MODEL_TABLES): $(VIEW_CHECK_DIR)/view_%.tsv: scripts/check_views.tcl FORCE
+	$(call measure_views,$(firstword $(subst _, ,$*)),$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),view,\
+	  $(VIEWS)/$(TOP)_$(if $(filter shift_%,$*),shift_)$(lastword $(subst _, ,$*)).lib)
+
+check-views-sdc: $(VIEW_SDC_TABLES)
+	@status=0; for mode in func shift; do \
+	  VIEW_CHECK_STEP=sdc VIEW_CHECK_MODE=$$mode VIEW_CORNERS='$(VIEW_CHECK_CORNERS)' \
+	    tclsh scripts/check_views.tcl || status=1; \
+	done; exit $$status
+
+check-views-timing: $(VIEW_MODEL_TABLES) $(foreach mode,func shift,$(foreach corner,$(VIEW_CHECK_CORNERS),\
+  $(VIEW_CHECK_DIR)/flat_$(mode)_$(mode)_$(corner).tsv))
+	@status=0; for mode in func shift; do \
+	  VIEW_CHECK_STEP=timing VIEW_CHECK_MODE=$$mode tclsh scripts/check_views.tcl || status=1; \
+	done; exit $$status
