@@ -334,7 +334,9 @@ so the floorplan script holds no list of instances.
 
 Level and value ports are spread along the west edge on M4 and M6, and result and AHB-Lite ports along the east
 edge. ``clk`` enters on M6 at the middle of the west edge, next to ``lvl_valid`` and ``val_valid`` and the root clock
-gate; ``hclk`` enters on M6 on the east edge. The test ports are on the south edge on M5.
+gate; ``hclk`` enters on M6 on the east edge. The test ports are on the south edge on M7, on the tracks halfway between reserved tracks. M7 is the only vertical
+layer whose tracks stay on the chip's grid in a mirrored copy (the width less twice the M5 track offset is no whole
+number of M5 pitches), and these tracks stay clear of the reserved ones in both orientations.
 
 Power grid and routing rules
 ----------------------------

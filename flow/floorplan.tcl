@@ -294,7 +294,19 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
   lappend south_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-place_edge_pins $south_pins south [track_slots $::env(PIN_LAYER_SOUTH) [expr {$core_x0 + 2.0}] [expr {$core_x1 - 2.0}]]
+# M7 is the only vertical layer whose tracks a mirrored copy keeps on the chip's grid, and of its tracks the ones
+# halfway between reserved tracks stay clear of them in both orientations
+if {$::env(PIN_LAYER_SOUTH) ne "M7"} {
+  error "south pins must be on M7 to stay on the chip's track grid in MY"
+}
+set south_slots {}
+for {set index [expr {$::env(TRACK_GROUP) / 2}]} {$index < [llength $m7_tracks]} {incr index $::env(TRACK_GROUP)} {
+  set x [lindex $m7_tracks $index]
+  if {$x >= [um [expr {$core_x0 + 2.0}]] && $x <= [um [expr {$core_x1 - 2.0}]]} {
+    lappend south_slots [list $x M7]
+  }
+}
+place_edge_pins $south_pins south $south_slots
 
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue

@@ -51,7 +51,7 @@ BITMAP_MACROS := *lane*
 RESULT_MACROS := *result*
 TABLE_MACROS := *term_table*
 PIN_LAYERS_SIDE := M4 M6
-PIN_LAYER_SOUTH := M5
+PIN_LAYER_SOUTH := M7
 CLOCK_PIN_LAYER := M6
 SIGNAL_LAYERS := M2-M7
 
@@ -111,7 +111,9 @@ TEST_PORTS := scan_en test_mode
 # percent of each slew and capacitance limit kept in hand, since sign-off's extraction reads a little higher
 LIMIT_MARGIN := 5
 SETUP_MARGIN := 0
-HOLD_MARGIN := 10
+# hold is repaired 16 ps beyond the uncertainty, because a chip timing the block flat reads its hold 4 to 6 ps worse
+# than the block alone, and routing takes a few ps more
+HOLD_MARGIN := 16
 # ports left out of the port-skew figure: clocks, test ports and the asynchronous resets
 PORT_SKEW_IGNORE := clk hclk scan_* test_mode rst_n hresetn
 
