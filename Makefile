@@ -2,6 +2,7 @@ include flow/settings.mk
 include tools/tools.mk
 include scripts/checks.mk
 include flow/backend.mk
+include tests/formal.mk
 include tb/tests.mk
 
 .PHONY: all synth floorplan global_place place timing check check-fails picture runs-pictures clean-flow bench sim-x sim-x-fails equiv scan-sim ci tools-present
