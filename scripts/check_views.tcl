@@ -196,15 +196,26 @@ if {$step eq "timing"} {
       lassign $group name direction patterns judged
       set block [lindex [dict get $flat [list group $name]] $index]
       set model [lindex [dict get $view [list group $name]] $index]
+      # A view that is tighter than the block costs the chip margin only and is listed as pessimistic. A view that
+      # is looser, or that has lost a path, would let the chip miss timing and fails.
       if {$block eq "none" && $model eq "none"} {
         set difference "-"
         set result [expr {$judged ? "FAIL" : "note"}]
-      } elseif {$block eq "none" || $model eq "none"} {
+      } elseif {$model eq "none"} {
         set difference "-"
         set result [expr {$judged ? "FAIL" : "note"}]
+      } elseif {$block eq "none"} {
+        set difference "-"
+        set result [expr {$judged ? "PESSIMISTIC" : "note"}]
       } else {
         set difference [format %.3f [expr {$model - $block}]]
-        set result [expr {abs($difference) <= $tolerance ? "PASS" : ($judged ? "FAIL" : "note")}]
+        if {abs($difference) <= $tolerance} {
+          set result PASS
+        } elseif {$difference < 0} {
+          set result [expr {$judged ? "PESSIMISTIC" : "note"}]
+        } else {
+          set result [expr {$judged ? "FAIL" : "note"}]
+        }
       }
       if {$result eq "FAIL"} {
         set failed 1
