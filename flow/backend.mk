@@ -1,4 +1,4 @@
-.PHONY: cts global_route detail_route route fill eco final gds views signoff
+.PHONY: cts global_route detail_route route fill eco final gds views update-views signoff
 BACKEND_DEPS := flow/backend.tcl $(LAYOUT_DEPS) $(SHIFT_SDC)
 
 # clock tree and routing, each stage from the database of the one before
@@ -65,6 +65,12 @@ $(VIEWS)/func.sdc $(VIEWS)/shift.sdc: $(VIEWS)/%.sdc: $(VIEWS)/%_slow.sdc $(VIEW
 views: $(VIEW_LIBS) $(VIEWS)/$(TOP).lef $(addprefix $(VIEWS)/$(TOP).,gds v spef) $(CORNER_SDCS) $(VIEWS)/func.sdc \
   $(VIEWS)/shift.sdc
 
+# committed copies of the abstract and the functional timing views, which sign-off holds equal to a fresh build
+COMMITTED_VIEWS := views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),views/$(TOP)_$(corner).lib)
+update-views: $(VIEWS)/$(TOP).lef $(FUNC_VIEW_LIBS)
+	@mkdir -p views
+	cp $^ views/
+
 # a clean rebuild of every stage, then the sign-off command and the project's own checks on the routed block; all
 # run, and any failure fails the target
 signoff:
@@ -72,5 +78,6 @@ signoff:
 	$(MAKE) views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D flow=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k $(SIGNOFF_CHECKS) SCAN_STAGE=final POWER_STAGE=final || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_CHECK_JOBS) $(SIGNOFF_CHECKS) SCAN_STAGE=final POWER_STAGE=final \
+	  THREADS=$(SIGNOFF_CHECK_THREADS) || status=1; \
 	exit $$status

@@ -155,4 +155,8 @@ SIGNOFF_CORES ?= 4
 # --record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 # the project's own checks, as make targets
-SIGNOFF_CHECKS := check-rules check-utilization check-slvt idle-power sim-x scan-sim
+SIGNOFF_CHECKS := check-rules check-utilization check-slvt idle-power sim-x scan-sim check-abstract check-views-sdc \
+  check-views-timing timing-classes decap-figures handoff-reports
+# they run four at a time, two threads each
+SIGNOFF_CHECK_JOBS := 4
+SIGNOFF_CHECK_THREADS := 2

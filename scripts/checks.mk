@@ -36,6 +36,21 @@ check-rules-fails: $(BUILD)/$(RULES_STAGE).odb scripts/check_rules.tcl
 # A fault damages the routed database of a copied project in place, and the check then reads it as it stands. File
 # dates in a copy say nothing about the layout, so neither target has the database as a prerequisite, and nothing
 # here can start the flow again.
+# the stock abstract, which blocks every M7 track, planted over the built one for the sign-off fault
+.PHONY: abstract-fault check-abstract-as-built
+abstract-fault:
+	@mkdir -p $(CHECKS_DIR)
+	ABSTRACT_DB=$(BUILD)/$(ABSTRACT_STAGE).odb ABSTRACT_SPOIL_OUT=$(ABSTRACT_LEF).stock \
+	  $(call run_layout,scripts/check_abstract.tcl,$(CHECKS_DIR)/abstract_fault.log)
+	mv $(ABSTRACT_LEF).stock $(ABSTRACT_LEF)
+
+# the abstract check on the files as they stand, which never starts the flow
+check-abstract-as-built:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; ABSTRACT_DB=$(BUILD)/$(ABSTRACT_STAGE).odb ABSTRACT_LEF=$(ABSTRACT_LEF) \
+	  $(call layout_status,scripts/check_abstract.tcl,$(CHECKS_DIR)/abstract.log) || status=1; \
+	$(call show_items,$(CHECKS_DIR)/abstract.log,7); exit $$status
+
 .PHONY: rules-fault check-rules-as-built
 FAULT_DB ?= $(BUILD)/$(RULES_STAGE).odb
 

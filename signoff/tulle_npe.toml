@@ -90,6 +90,14 @@ command = "make check-rules-as-built"
 says = "FAIL reserved_m7_tracks"
 needs = ["build/flow/final.odb"]
 
+# the stock abstract, which blocks the reserved M7 tracks, in place of the built one
+[[fault]]
+name = "stock_abstract"
+build = "make abstract-fault"
+command = "make check-abstract-as-built"
+says = "FAIL reserved_m7_tracks"
+needs = ["build/flow/final.odb"]
+
 # bench faults, each putting back one hazard of the design review
 [[fault]]
 patch = "tests/faults/result_page_release.patch"
@@ -106,3 +114,20 @@ fails = "bench:run/test=config"
 [[fault]]
 patch = "tests/faults/first_transfer_after_reset.patch"
 fails = "bench:run/test=fabric_reset"
+
+# committed hand-off views
+[[rebuilt]]
+committed = "views/tulle_npe.lef"
+built = "$flow/views/tulle_npe.lef"
+
+[[rebuilt]]
+committed = "views/tulle_npe_slow.lib"
+built = "$flow/views/tulle_npe_slow.lib"
+
+[[rebuilt]]
+committed = "views/tulle_npe_typical.lib"
+built = "$flow/views/tulle_npe_typical.lib"
+
+[[rebuilt]]
+committed = "views/tulle_npe_fast.lib"
+built = "$flow/views/tulle_npe_fast.lib"
