@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by working concrete cases through it. A second set of cases was worked
-through the plan and the requirements later, and one more (A1) came from the bench after the RTL was written. Each
+through the plan and the requirements later, and one more (A1) came from the bench after the RTL was written. The L
+cases come from a reading of the signed-off block and its scripts, each then shown by a check or a test. Each
 row gives the failing case, its severity, the fix now in the design, and the bench run or flow run that covers it.
 Bench runs are named by their ``+test`` argument.
 
@@ -122,3 +123,57 @@ Bench runs are named by their ``+test`` argument.
      - The window is read in the issue cycle, a beat moves in once at most eight values remain after consumption,
        and a spare input register keeps ``val_ready`` a flop. Staging grows from 1,536 to 2,048 bits.
      - ``rows`` and ``workload``; the level path's unit rate runs with every count of non-null slots
+   * - L1
+     - The abstract written with every occupied layer obstructed blocks all of M7 over the block, the reserved
+       tracks included, so the chip router cannot cross the block on them.
+     - high
+     - The abstract step opens every reserved M7 track over the full height (0.176 um, the spacing of a wide
+       obstruction on each side) and the access of each pin, and keeps the pins and supply straps exact.
+     - ``make check-abstract`` in R0 and MY, which fails on the stock abstract (``check-abstract-fails`` and the
+       ``stock_abstract`` sign-off fault)
+   * - L2
+     - The first fabric reset stage drives the address-phase capture, ``ahb_hreadyout`` and ``ahb_hresp``, which is
+       safe only for a release synchronous to ``hclk``, but the SDC bounded ``hresetn`` without latency and dropped
+       its hold, so recovery and removal at that stage were never timed.
+     - high
+     - ``hresetn`` is constrained as an AHB-Lite input on ``hclk`` (1.0 ns), so recovery and removal are timed.
+     - sign-off slack check, recovery and removal at FF and SS
+   * - L3
+     - A pending write with its toggle in flight, a short ``hresetn`` pulse and a new address phase taken at once
+       overwrite the held request fields, so the core can perform the new command with the old data.
+     - high
+     - The address phase has its own register, and the request fields load from it only at the toggle, so they
+       stay stable until the acknowledge returns or the request is cleared.
+     - ``fabric_reset``: a pending write and a pending read cut by a short pulse, then a TABLE_COMMAND write in the
+       first cycle after it
+   * - L4
+     - The routed padding check let two padded cells share one free site, while the floorplan check and the density
+       budget give each padded cell a site of its own on each side.
+     - medium
+     - The routed check takes the stricter reading (two free sites between padded neighbours).
+     - ``make check-rules`` on the routed block and the ``padded_cells_share_a_site`` sign-off fault
+   * - L5
+     - The SDC handed over sourced a helper of the build machine by an absolute path, which the chip's timer cannot
+       read.
+     - medium
+     - ``make views`` writes an SDC of each mode with every port delay resolved to a number and no ``source``.
+     - ``make check-views-sdc``: each SDC read back in a fresh timer session, with the project SDC's slack
+   * - L6
+     - The timing models were written from the functional SDC only, so the chip could not time scan shift over the
+       sixteen placements.
+     - medium
+     - Shift-mode Liberty views are written for each corner too.
+     - ``make check-views-timing``, which lists the shift views as pessimistic
+   * - L7
+     - A root gate that never closes while the block is idle goes unnoticed by the bench, although the idle-power
+       target rests on it.
+     - medium
+     - The specification states the cycles at which the gate closes and opens, and the wake latency after sleep is
+       fixed at three cycles.
+     - ``workload`` and ``config``: first beat after sleep in exactly the third cycle; the power bench checks the
+       gate enable and the gated clock at every edge
+   * - L8
+     - About 5 W/mm2 and a whole-core wake within three cycles, with no decoupling in the fill.
+     - medium
+     - Free sites are filled with the kit's decap cells, largest first.
+     - ``make decap-figures`` (capacitance and leakage of the fill), static drop and idle power on the routed block
