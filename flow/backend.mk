@@ -31,7 +31,6 @@ $(FINAL_FILES) &: $(BUILD)/eco.odb flow/final.tcl flow/stream_gds.py $(BACKEND_D
 final gds: $(BUILD)/final.gds
 
 # hand-off views: GDS, LEF, Liberty for each mode and corner, netlist, SPEF and SDC
-VIEWS ?= $(BUILD)/views
 VIEW_INPUTS := $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.spef flow/views.tcl flow/common.tcl
 FUNC_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
 SHIFT_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_shift_$(corner).lib)

@@ -146,6 +146,7 @@ CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220
 GDS_ALLOW_EMPTY := fakeram_.*
 
 # hand-off views, one Liberty for each corner
+VIEWS ?= $(BUILD)/views
 TYPICAL_LIBS := $(call corner_libs,TT)
 VIEW_CORNERS := slow typical fast
 
