@@ -207,9 +207,9 @@ decap-figures: scripts/decap_figures.py scripts/decap_count.tcl
 .PHONY: check-views-sdc check-views-timing
 VIEW_CHECK_DIR ?= $(VIEWS)/check
 VIEW_CHECK_CORNERS := slow fast
-# the hand-off SDC is resolved by the sign-off timer, and this timer's own release reads the project's SDC with the
-# core clock's reference arrival up to 0.16 ps away from it
-VIEW_SDC_TOLERANCE_PS := 0.2
+# the hand-off SDC is resolved by OpenROAD's timer, and this timer's own release reads the project's SDC with the
+# core clock's reference arrival up to 0.4 ps away from it on the routed block
+VIEW_SDC_TOLERANCE_PS := 0.5
 # the model's tables are interpolated at the outside driver's slew and the port loads, which moves port slack by
 # well under a picosecond; a few ps stays a pass
 VIEW_TIMING_TOLERANCE_PS := 3
