@@ -2,44 +2,130 @@ Integration
 ===========
 
 The block is placed sixteen times, once in each scan pipeline, as the hard macro ``tulle_npe``. This chapter gives
-what chip integration needs beyond :doc:`interface` and :doc:`specification`.
+what chip integration needs beyond :doc:`interface` and :doc:`specification`. Figures that rest on the SRAM macros'
+typical-only Liberty are estimates.
 
 Views
 -----
 
-``make`` builds the hand-off views under ``build/``: the GDS, the LEF abstract, one Liberty timing view for each
-corner, the netlist, the extracted SPEF and the SDC of each mode. Every view is built from the committed sources;
-none is committed. The views that rest on the SRAM macros' typical-only Liberty carry the 10% derate of the SDC and
-their figures are estimates.
+``make views`` builds the hand-off views in ``build/flow/views`` from the committed sources: the GDS, the LEF
+abstract, a Liberty timing view for each mode and corner, the netlist, the extracted SPEF and an SDC for each mode.
+The abstract and the three functional Liberty views are also committed in ``views/``, and the sign-off command holds
+them equal to a fresh build. ``make handoff-reports`` writes the rule report, the idle-power report, the static-drop
+summary of each rail and the scan chain table beside the views.
 
-Placement
----------
+.. list-table::
+   :header-rows: 1
 
-The block may be placed as R0 or mirrored about its vertical axis (MY). Its width keeps every fourth M7 track,
-counted from the block origin, on the chip's grid in both orientations. The block leaves those tracks free over its
-whole area for chip routes that cross it; chip routes use no other M7 track over the block, and no M8 or M9 except
-the supply straps.
+   * - file
+     - contents
+   * - ``tulle_npe.gds``, ``tulle_npe.v``, ``tulle_npe.spef``
+     - layout, netlist without fill and taps, parasitics extracted from the routed block
+   * - ``tulle_npe.lef``
+     - abstract, also in ``views/``
+   * - ``tulle_npe_slow.lib``, ``tulle_npe_typical.lib``, ``tulle_npe_fast.lib``
+     - ``func`` timing views, also in ``views/``
+   * - ``tulle_npe_shift_slow.lib``, ``tulle_npe_shift_typical.lib``, ``tulle_npe_shift_fast.lib``
+     - ``shift`` timing views
+   * - ``func.sdc``, ``shift.sdc``
+     - port budgets as numbers, setup delays at SS and hold delays at FF
+   * - ``func_slow.sdc`` and the like
+     - port budgets of one mode at one corner
+   * - ``tulle_npe_rules.rpt``, ``tulle_npe_idle_power.rpt``, ``tulle_npe_static_drop.rpt``,
+       ``tulle_npe_scan_chains.rpt``
+     - hand-off reports
+
+Abstract and placement
+----------------------
+
+The abstract is a ``CLASS BLOCK`` macro of 213.280 um by 142.560 um with ``ORIGIN 0 0`` and ``SYMMETRY Y``. The block
+may be placed as R0 or mirrored about its vertical axis (MY), and in no other orientation. Its origin must be placed
+at a multiple of 0.256 um on the chip's M7 grid. The 834 reserved M7 tracks then lie at 0.016 um plus multiples of
+0.256 um from the block origin in both orientations, and they are the chip's reserved tracks.
+
+The abstract's pins are the block's own shapes: the stream and configuration pins on M4 and M6 at the west and east
+edges, the test pins on M7 at the south edge (on tracks halfway between reserved tracks), and VDD and VSS as the M8
+and M9 straps with ``USE POWER`` and ``USE GROUND``. M1 to M9 are obstructed over the whole block except the access
+of each pin and the reserved M7 tracks. The kit's technology LEF sets ``USEMINSPACING OBS OFF``, so every opening
+keeps the spacing of a wide obstruction, 0.072 um on M4 to M7, and each reserved track is open over the full height
+in a strip of 0.176 um. A chip wire of minimum width on a reserved track is then legal against the abstract in both
+orientations. Chip routes use no other M7 track over the block, and no M8 or M9 except the supply straps.
 
 Supplies
 --------
 
-VDD and VSS are the block's M8 and M9 straps. The chip grid must drop onto every strap. The block's own static drop is
-held to 2% of the supply on each rail from those pins, so the chip's grid drop down to the straps comes on top and
-must be budgeted at the chip level. The power figures assume 5 mW for each ``fakeram_256x64`` and 1 mW for each
-``fakeram_32x46`` at full rate.
+VDD and VSS are the block's M8 and M9 straps. The chip grid must drop onto every strap. The block's static drop was
+signed off at 2% of the 0.7 V supply on each rail, measured from those pins, with 5 mW for each ``fakeram_256x64``
+and 1 mW for each ``fakeram_32x46``. The measured drop is given in the README's table. The drop of the chip's own
+grid down to the straps adds to it, and the chip's budget must leave room for both. The fill holds 35,441 decap
+cells, 87 pF between the rails at TT.
 
-Clocks and resets
------------------
+Clocks
+------
 
-``clk`` (1.0 GHz) and ``hclk`` (400 MHz) are asynchronous to each other and enter on M6, ``clk`` on the west edge and
-``hclk`` on the east edge. The chip's clock trunk to each port must also stay on M5 and above. ``rst_n`` and
-``hresetn`` may be asserted at any time; ``hresetn`` must be released synchronously to ``hclk``, as AHB requires.
-In scan shift, ``test_mode`` and ``scan_en`` are 1 and both clock ports carry the 100 MHz scan clock.
+``clk`` (1.0 GHz) and ``hclk`` (400 MHz) are asynchronous to each other and enter on M6, ``clk`` at the middle of the
+west edge and ``hclk`` at the middle of the east edge. The chip's clock trunk to each port must also stay on M5 and
+above. The Liberty views hold the insertion delay inside their arcs. The chip's tree balances to the mean insertion
+from the clock port to the register clock pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk`` in ``func``
+     - 272 ps
+     - 202 ps
+     - 163 ps
+   * - ``clk`` in ``shift``
+     - 280 ps
+     - 205 ps
+     - 161 ps
+   * - ``hclk``
+     - 100 ps
+     - 73 ps
+     - 56 ps
+
+Resets
+------
+
+``rst_n`` may be asserted and released at any time; it is released through a two-flop synchronizer. ``hresetn`` may be
+asserted at any time and must be released synchronously to ``hclk`` within the AHB-Lite input budget (1.0 ns after
+the edge), because its first synchronizer stage drives the address-phase capture and ``ahb_hreadyout``. The release is
+timed as an AHB-Lite input.
+
+Scan
+----
+
+In scan shift ``test_mode`` and ``scan_en`` are 1 and both clock ports carry the 100 MHz scan clock. The block has
+sixteen chains: fifteen of 685 flops on ``clk`` and one of 99 flops on ``hclk``. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``. The data inverts at each flop and every chain has an odd length, so each chain shifts out the
+complement of what was shifted in. ``tulle_npe_scan_chains.rpt`` gives the first and
+last register of each chain. The reset synchronizers and stretch counters are not on a chain.
 
 Port timing
 -----------
 
 The port budgets count from the mean clock arrival at the block's registers. Page-decoder inputs, and ``res_ready``,
 may arrive 400 ps after the clock edge; result outputs, ``lvl_ready`` and ``val_ready`` are valid 450 ps before the
-next edge. AHB-Lite has 1.0 ns each way on ``hclk``. Inputs are assumed driven by ``BUFx4_ASAP7_75t_L``, and outputs
-see 5 fF on the streams and 10 fF elsewhere.
+next edge. AHB-Lite has 1.0 ns each way on ``hclk``, ``hresetn`` included. In ``shift`` every port has 3.0 ns each
+way. The hand-off SDC gives each budget as a number from the clock edge at the port, which is the budget plus the
+insertion of the register nearest the mean, late for setup and early for hold. ``func.sdc`` and ``shift.sdc`` are
+exact for setup at SS and hold at FF; a scenario at another corner uses the SDC of that corner.
+
+The Liberty views are written without the outside driver, so the chip's own cells drive the block's inputs, clock
+ports included, and the chip applies its 5% derate to the block's arcs as to any other cell. The functional views
+read port slack within 0.7 ps of the flat block at SS and FF. The shift views keep functional arcs that the flat
+block drops under case analysis and read up to 166 ps tighter, which costs margin only. Ports that are only bounded
+in length (``rst_n``, and ``scan_out`` in ``func``) keep that bound in the SDC, but the views time them as ordinary
+paths. A chip that times the block flat reads its hold 4 to 6 ps worse than the block alone, so hold is repaired
+16 ps beyond the uncertainty.
+
+Power
+-----
+
+Full-load power and the idle standard-cell power are given in the README's table, from the sustained workload of the
+bench on the routed netlist with extracted parasitics. The SRAM power rests on the figures above, and the decap
+leakage, which the kit's Liberty does not model, is 0.3 uW at TT from SPICE.
