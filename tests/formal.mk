@@ -1,22 +1,30 @@
 # proofs with SymbiYosys, from the repository root
 FORMAL_DIR ?= build/formal
 FORMAL_SBY := tests/formal/slot_order.sby
-FORMAL_INPUTS := $(FORMAL_SBY) tests/formal/npe_slot_order_check.sv tests/formal/fakeram_256x64_free.sv
+STRETCH_SBY := tests/formal/reset_stretch.sby
+FORMAL_INPUTS := $(FORMAL_SBY) tests/formal/npe_slot_order_check.sv tests/formal/fakeram_256x64_free.sv $(STRETCH_SBY) \
+  tests/formal/npe_reset_stretch_check.sv
 
 .PHONY: formal formal-fails
 
 # no beat reaches the reducer with a live slot after a dead one, proved for every input from reset; the cover run
 # shows that full, partial and flush beats reach it at all
+# the reset stretch never reaches its last count once released, in the core (12 cycles) and fabric (4 cycles)
+# instances, so its ending output does not need the released term (mutant 21 of the sign-off draw); the cover runs
+# show the stretch ending and staying released
+FORMAL_RUNS := slot_order:prove slot_order:cover reset_stretch:core_prove reset_stretch:core_cover \
+  reset_stretch:fabric_prove reset_stretch:fabric_cover
 formal: $(FORMAL_INPUTS) $(RTL_FILES)
 	@mkdir -p $(FORMAL_DIR)
 	@status=0; \
-	for task in prove cover; do \
-	  sby -f -d $(FORMAL_DIR)/$$task $(FORMAL_SBY) $$task > $(FORMAL_DIR)/$$task.log 2>&1; \
-	  grep -E 'summary: +(engine|  )|DONE' $(FORMAL_DIR)/$$task.log || true; \
-	  if grep -q '^PASS' $(FORMAL_DIR)/$$task/status 2> /dev/null; then \
-	    echo "formal $$task: PASS"; \
+	for run in $(FORMAL_RUNS); do \
+	  sby_file=tests/formal/$${run%%:*}.sby; task=$${run##*:}; name=$${run%%:*}_$$task; \
+	  sby -f -d $(FORMAL_DIR)/$$name $$sby_file $$task > $(FORMAL_DIR)/$$name.log 2>&1; \
+	  grep -E 'summary: +(engine|  )|DONE' $(FORMAL_DIR)/$$name.log || true; \
+	  if grep -q '^PASS' $(FORMAL_DIR)/$$name/status 2> /dev/null; then \
+	    echo "formal $$name: PASS"; \
 	  else \
-	    echo "formal $$task: FAIL, see $(FORMAL_DIR)/$$task.log"; status=1; \
+	    echo "formal $$name: FAIL, see $(FORMAL_DIR)/$$name.log"; status=1; \
 	  fi; \
 	done; \
 	exit $$status
@@ -40,6 +48,29 @@ formal-fails: $(FORMAL_INPUTS) $(RTL_FILES)
 	else \
 	  echo "formal-fails: no counterexample on the spoiled reader, see $(FORMAL_SPOIL_DIR)/prove.log"; exit 1; \
 	fi
+
+# and the stretch proofs on a copy whose count runs on after release and wraps to the last count, which must give
+# a counterexample in both instances
+	@sed -e 's/end else if (!released) begin/end else begin/' -e 's/released <= ending;/released <= released || ending;/' \
+	  rtl/npe_reset_stretch.sv > $(FORMAL_SPOIL_DIR)/npe_reset_stretch.sv
+	@grep -q '^    end else begin$$' $(FORMAL_SPOIL_DIR)/npe_reset_stretch.sv \
+	  && grep -q 'released <= released || ending;' $(FORMAL_SPOIL_DIR)/npe_reset_stretch.sv \
+	  || { echo "formal-fails: the stretch spoil found nothing"; exit 1; }
+	@sed 's#^rtl/npe_reset_stretch.sv$$#$(FORMAL_SPOIL_DIR)/npe_reset_stretch.sv#' $(STRETCH_SBY) \
+	  > $(FORMAL_SPOIL_DIR)/reset_stretch.sby
+	@status=0; \
+	for task in core_prove fabric_prove; do \
+	  sby -f -d $(FORMAL_SPOIL_DIR)/$$task $(FORMAL_SPOIL_DIR)/reset_stretch.sby $$task \
+	    > $(FORMAL_SPOIL_DIR)/$$task.log 2>&1 || true; \
+	  grep -E 'summary: +(engine|  )|DONE' $(FORMAL_SPOIL_DIR)/$$task.log || true; \
+	  if grep -q '^FAIL' $(FORMAL_SPOIL_DIR)/$$task/status 2> /dev/null; then \
+	    echo "formal-fails: the $$task proof fails on the spoiled stretch, as it must"; \
+	  else \
+	    echo "formal-fails: no counterexample on the spoiled stretch in $$task, see $(FORMAL_SPOIL_DIR)/$$task.log"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # unit benches in Verilator, each against a model of its unit
 UNIT_DIR ?= build/unit
