@@ -131,3 +131,12 @@ built = "$flow/views/tulle_npe_typical.lib"
 [[rebuilt]]
 committed = "views/tulle_npe_fast.lib"
 built = "$flow/views/tulle_npe_fast.lib"
+
+# fabric reset release, timed on hclk with the AHB-Lite input budget, since AHB releases HRESETn synchronously to
+# HCLK and the first stage of its synchronizer drives the address-phase capture
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
