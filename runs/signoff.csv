@@ -10,16 +10,17 @@ tulle_npe,bench_wake_cycles,3
 tulle_npe,bench_wake_short_idle_cycles,3
 tulle_npe,bench_workload_end_ns,18022
 tulle_npe,bench_workload_start_ns,7249
-tulle_npe,cell_area_um2,8729.12
+tulle_npe,bench_workload_wake_cycles,3
+tulle_npe,cell_area_um2,8703.44
 tulle_npe,core_area_um2,28881.9
 tulle_npe,die_area_um2,30405.2
-tulle_npe,excepted_endpoints,380
+tulle_npe,excepted_endpoints,376
 tulle_npe,exceptions,16
-tulle_npe,hold_slack_ns,0.007935
+tulle_npe,hold_slack_ns,0.010965
 tulle_npe,max_delays_ns,1
 tulle_npe,period_ns,1
-tulle_npe,power_mw,163.289
-tulle_npe,setup_slack_ns,0.057765
-tulle_npe,synth_cells,52062
-tulle_npe,timed_endpoints,44532
-tulle_npe,wire_length_um,478986
+tulle_npe,power_mw,163.399
+tulle_npe,setup_slack_ns,0.060579
+tulle_npe,synth_cells,51906
+tulle_npe,timed_endpoints,44592
+tulle_npe,wire_length_um,484579
