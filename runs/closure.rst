@@ -22,8 +22,9 @@ ended SIGNOFF FAIL with 29 checks passed and one failed::
 
 The locked AHB-Lite budget names the ``ahb_`` ports, and ``hresetn`` falls under the reset and test ports, which
 have no input budget. The sign-off configuration now gives ``hresetn`` the AHB-Lite input budget (``cf96b83``), which
-is what the specification gives its release. ``signoff run --only sdc`` on the same layout then passed (see
-``runs.rst``). The other checks passed on that run::
+is what the specification gives its release. The early sign-off of CI on the placed DEF of the same flow then
+passed sdc with 23 of 23 items, and so did the release run (:doc:`../doc/release_1.0`). The other checks passed on
+run A::
 
     PASS  slack        48 of 48 items passed
             setup/func/SS: 0.060579 ns, u_level_path.u_aligner.u_crossbar.value[127] to u_lanes.g_lane[1].u_lane.g_term[1].u_term.lo_above_q[1]

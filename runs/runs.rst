@@ -100,3 +100,23 @@ routed as the stage says. ``signoff.csv`` holds the main figures of the last who
      - none
      - 0
      - 8,729
+   * - :doc:`closure`, run A
+     - ``bdc8a73`` (layout of ``c08d496``)
+     - GDS, whole sign-off, FAIL on sdc (``hresetn`` had no port budget; passed after ``cf96b83``)
+     - 60,744
+     - +60.6 (sign-off)
+     - 0
+     - +11.0 (sign-off)
+     - none
+     - 0
+     - 8,703
+   * - :doc:`../doc/release_1.0`
+     - ``bdc8a73``, clean clone
+     - GDS, views, whole sign-off with the release bars, SIGNOFF PASS
+     - 60,744
+     - +60.6 (sign-off)
+     - 0
+     - +11.0 (sign-off)
+     - none
+     - 0
+     - 8,703
