@@ -153,7 +153,7 @@ Bench runs are named by their ``+test`` argument.
      - The routed check takes the stricter reading (two free sites between padded neighbours).
      - ``make check-rules`` on the routed block and the ``padded_cells_share_a_site`` sign-off fault
    * - L5
-     - The SDC handed over sourced a helper of the build machine by an absolute path, which the chip's timer cannot
+     - The SDC handed over sourced a script of the build machine by an absolute path, which the chip's timer cannot
        read.
      - medium
      - ``make views`` writes an SDC of each mode with every port delay resolved to a number and no ``source``.
