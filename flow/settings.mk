@@ -65,8 +65,8 @@ M6_OFFSET := 0.513
 M7_PITCH := 5.376
 M8_PITCH := 7.2
 M8_OFFSET := 4.0
+# the M9 straps stand half their pitch apart, centred on the die, so they take no offset or spacing from here
 M9_PITCH := 7.424
-M9_OFFSET := 4.0
 TOP_STRAP_WIDTH := 1.6
 TOP_STRAP_SPACING := 2.0
 UPPER_LAYER_RESISTANCE := M8 8.4e-3 M9 8.9e-3
