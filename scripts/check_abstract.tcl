@@ -393,6 +393,56 @@ result reserved_m7_tracks [expr {$blocked_r0 == 0 && $blocked_my == 0 && $track_
   [format "%d of %d tracks blocked in R0, %d in MY; tracks every %.3f um from %.3f um, %d M7 shapes, clearance up to %.3f um from a track centre" \
     $blocked_r0 $track_count $blocked_my [microns $group] [microns $first] [llength $m7_shapes] [microns $widest_reach]]
 
+# supply straps in R0 and MY
+# A chip strap meets a block strap of its own net in either orientation only if the mirrored abstract has every
+# vertical strap where the abstract has one, on the same net. Horizontal straps keep their rows under the mirror.
+set lef_width [expr {[dict exists $macro size] ? [lindex [dict get $macro size] 0] : $width}]
+set strap_keys [dict create R0 {} MY {}]
+set strap_counts [dict create]
+dict for {name pin} $pins {
+  if {[dict get $pin use] ni {POWER GROUND}} continue
+  foreach shape [dict get $pin shapes] {
+    lassign $shape layer_name x0 y0 x1 y1
+    if {$layer_name ni $supply_layers} continue
+    set direction [[$tech findLayer $layer_name] getDirection]
+    dict incr strap_counts "$layer_name [string tolower $direction]"
+    if {$direction eq "VERTICAL"} {
+      dict lappend strap_keys R0 [list $name $layer_name x $x0 $x1]
+      dict lappend strap_keys MY [list $name $layer_name x [expr {$lef_width - $x1}] [expr {$lef_width - $x0}]]
+    } else {
+      dict lappend strap_keys R0 [list $name $layer_name y $y0 $y1]
+      dict lappend strap_keys MY [list $name $layer_name y $y0 $y1]
+    }
+  }
+}
+set r0_keys [lsort -unique [dict get $strap_keys R0]]
+set strap_faults {}
+foreach key [lsort -index 1 [lsort -integer -index 3 [lsort -unique [dict get $strap_keys MY]]]] {
+  if {$key in $r0_keys} continue
+  lassign $key name layer_name axis low high
+  set there {}
+  foreach other $r0_keys {
+    lassign $other other_name other_layer other_axis other_low other_high
+    if {$other_layer eq $layer_name && $other_axis eq $axis && $other_low < $high && $other_high > $low} {
+      lappend there [format "%s at %.3f" $other_name [microns $other_low]]
+    }
+  }
+  lappend strap_faults [format "%s %s %s = %.3f to %.3f um in MY, R0 has %s" $name $layer_name $axis [microns $low] \
+    [microns $high] [expr {[llength $there] ? [join $there {, }] : "no strap there"}]]
+}
+foreach line [lrange $strap_faults 0 9] {
+  puts "supply strap: $line"
+}
+set vertical_count 0
+dict for {kind number} $strap_counts {
+  if {[string match "* vertical" $kind]} {
+    incr vertical_count $number
+  }
+}
+result supply_straps [expr {[llength $strap_faults] == 0 && $vertical_count > 0}] \
+  [format "%d of %d straps off their place in MY; %s" [llength $strap_faults] [llength $r0_keys] \
+    [join [lmap {kind number} [lsort -stride 2 $strap_counts] {format "%s %d" $kind $number}] {, }]]
+
 # pin access
 set covered 0
 set near 0

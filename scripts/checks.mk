@@ -49,7 +49,7 @@ check-abstract-as-built:
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; ABSTRACT_DB=$(BUILD)/$(ABSTRACT_STAGE).odb ABSTRACT_LEF=$(ABSTRACT_LEF) \
 	  $(call layout_status,scripts/check_abstract.tcl,$(CHECKS_DIR)/abstract.log) || status=1; \
-	$(call show_items,$(CHECKS_DIR)/abstract.log,7); exit $$status
+	$(call show_items,$(CHECKS_DIR)/abstract.log,8); exit $$status
 
 .PHONY: rules-fault check-rules-as-built
 FAULT_DB ?= $(BUILD)/$(RULES_STAGE).odb
@@ -119,7 +119,8 @@ idle-power idle-power-fails: $(POWER_BENCH) $(BUILD)/$(POWER_STAGE).odb $(POWER_
 	  grep -q '^FAIL idle_power ' $(POWER_DIR)/$@.log; \
 	else exit $$status; fi
 
-# the abstract against the routed block: reserved M7 tracks open in R0 and MY, pins, pin access, obstruction, outline
+# the abstract against the routed block: reserved M7 tracks open and supply straps in place in R0 and MY, pins, pin
+# access, obstruction, outline
 .PHONY: check-abstract check-abstract-fails
 ABSTRACT_STAGE ?= final
 ABSTRACT_LEF ?= $(BUILD)/views/$(TOP).lef
@@ -128,7 +129,7 @@ check-abstract: $(BUILD)/$(ABSTRACT_STAGE).odb $(ABSTRACT_LEF) scripts/check_abs
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; ABSTRACT_DB=$< ABSTRACT_LEF=$(ABSTRACT_LEF) \
 	  $(call layout_status,scripts/check_abstract.tcl,$(CHECKS_DIR)/abstract.log) || status=1; \
-	$(call show_items,$(CHECKS_DIR)/abstract.log,7); exit $$status
+	$(call show_items,$(CHECKS_DIR)/abstract.log,8); exit $$status
 
 # the stock abstract, which obstructs the whole of M7, must fail on the reserved tracks
 check-abstract-fails: $(BUILD)/$(ABSTRACT_STAGE).odb scripts/check_abstract.tcl
@@ -139,7 +140,7 @@ check-abstract-fails: $(BUILD)/$(ABSTRACT_STAGE).odb scripts/check_abstract.tcl
 	@if ABSTRACT_DB=$< ABSTRACT_LEF=$(CHECKS_DIR)/abstract_spoiled.lef \
 	    $(call layout_status,scripts/check_abstract.tcl,$(CHECKS_DIR)/abstract_spoiled.log); then \
 	  echo "the abstract check passed the stock abstract"; exit 1; fi
-	@$(call show_items,$(CHECKS_DIR)/abstract_spoiled.log,7)
+	@$(call show_items,$(CHECKS_DIR)/abstract_spoiled.log,8)
 	@grep -q -E '^FAIL reserved_m7_tracks ' $(CHECKS_DIR)/abstract_spoiled.log \
 	  || { echo "the reserved tracks must fail on the stock abstract"; exit 1; }
 
