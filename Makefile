@@ -35,7 +35,10 @@ $(BUILD)/pdn.odb: $(BUILD)/floorplan.odb flow/pdn.tcl $(LAYOUT_DEPS)
 $(BUILD)/taps.odb: $(BUILD)/pdn.odb flow/taps.tcl $(LAYOUT_DEPS)
 	$(call run_layout,flow/taps.tcl,$(BUILD)/taps.log)
 
-$(BUILD)/scan_swap.odb: $(BUILD)/taps.odb flow/scan_swap.tcl $(LAYOUT_DEPS)
+$(BUILD)/spares.odb: $(BUILD)/taps.odb flow/spares.tcl $(LAYOUT_DEPS)
+	$(call run_layout,flow/spares.tcl,$(BUILD)/spares.log)
+
+$(BUILD)/scan_swap.odb: $(BUILD)/spares.odb flow/scan_swap.tcl $(LAYOUT_DEPS)
 	$(call run_layout,flow/scan_swap.tcl,$(BUILD)/scan_swap.log)
 
 $(BUILD)/global_place.odb: $(BUILD)/scan_swap.odb flow/global_place.tcl $(LAYOUT_DEPS)

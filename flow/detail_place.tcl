@@ -11,6 +11,12 @@ if {$::env(PLACE_REPAIR_TIMING)} {
   repair_timing -setup
 }
 
+# spare groups held their grid points through global placement and are now legalized with the rest
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

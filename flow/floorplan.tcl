@@ -34,16 +34,30 @@ set table [[lindex $table_macros 0] getMaster]
 set table_width [microns [$table getWidth]]
 set table_height [microns [$table getHeight]]
 
-# standard-cell area once the flops are swapped for scan flops
-set scan_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} continue
+# standard-cell area once the flops are swapped for scan flops, with the spare cells that the spares stage adds
+proc scan_cell_area {master} {
   if {[regexp {^DFFHQNx([123])_(ASAP7_75t_\w+)$} [$master getName] -> drive flavour]} {
     set master [[ord::get_db] findMaster SDFHx${drive}_$flavour]
   }
-  set scan_area [expr {$scan_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
+
+set netlist_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set netlist_area [expr {$netlist_area + [scan_cell_area $master]}]
+}
+set spare_area 0.0
+foreach {name count} $::env(SPARE_CELLS) {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "spare cell $name is not in the libraries"
+  }
+  set spare_area [expr {$spare_area + $count * [scan_cell_area $master]}]
+}
+set spare_area [expr {$::env(SPARE_GROUPS) * $spare_area}]
+set scan_area [expr {$netlist_area + $spare_area}]
 
 # outline
 # the width is the track offset at both edges plus whole groups of reserved M7 tracks, so that a mirrored copy keeps
@@ -65,15 +79,12 @@ set halo_x $::env(MACRO_HALO_X)
 set halo_y $::env(MACRO_HALO_Y)
 set channel $::env(PAIR_CHANNEL)
 set pair_width [expr {2 * $ram_width + $channel}]
-# core height in whole groups of rows that also land the macros' M4 pins on their tracks
-set row_group [expr {8 * $row_height}]
+set m4_pitch [microns [[$tech findLayer M4] getPitchY]]
 
-proc core_for {width} {
-  global margin site_width row_group
+proc core_for {width rows} {
+  global margin site_width row_height
   set core_width [expr {floor(($width - 2 * $margin) / $site_width + 1e-6) * $site_width}]
-  set height [expr {$width / $::env(ASPECT)}]
-  set core_height [expr {round(($height - 2 * $margin) / $row_group) * $row_group}]
-  return [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  return [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $rows * $row_height}]]
 }
 
 # north and south rows of pairs, west to east: level buffer, two bitmap pairs, result FIFO;
@@ -87,8 +98,11 @@ proc macro_plan {core} {
   set south [lrange $level_macros 2 3]
   lappend north {*}[lrange $bitmap_macros 0 3] {*}[lrange $result_macros 0 1]
   lappend south {*}[lrange $bitmap_macros 4 7] {*}[lrange $result_macros 2 3]
+  # the north row stands at the highest multiple of the M4 pitch under the core top, and its halo covers the gap
+  # of less than one pitch above it, so the pins stay on their tracks with the core height in single rows
+  set north_y [expr {floor(($y1 - $ram_height) / $::m4_pitch + 1e-6) * $::m4_pitch}]
   set plan {}
-  foreach row [list $north $south] y [list [expr {$y1 - $ram_height}] $y0] {
+  foreach row [list $north $south] y [list $north_y $y0] {
     for {set pair 0} {$pair < 4} {incr pair} {
       set x [expr {$x0 + $pair * ($pair_width + $gap)}]
       lappend plan [list [lindex $row [expr {2 * $pair}]] $x $y MY]
@@ -123,27 +137,39 @@ proc free_area {core plan} {
   return $area
 }
 
-# smallest width that meets the utilization and the shape with room for the macro rows and the band between them
+# smallest outline that holds the cells at the target, within 0.5% of the shape, with room for the macro rows and
+# the band between them; widths come in groups of reserved tracks and heights in single rows
 # pairs turn their pinless backs to each other, so the gap between pairs needs room for a few cell sites only
 set least_gap [expr {2 * $halo_x + 2.16}]
 set least_band [expr {$table_height + 2 * $halo_y + 20.0}]
 set target [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set chosen {}
+set candidates {}
 for {set groups 1} {$groups < 10000} {incr groups} {
   set width [expr {2 * $m7_offset + $groups * $track_group}]
-  set core [core_for $width]
-  lassign $core x0 y0 x1 y1
-  # rows come in groups of 2.16 um, so a width can round the height half a group off the 3:2 shape
-  set ratio [expr {$width / ($y1 + $margin)}]
-  if {abs($ratio - $::env(ASPECT)) > 0.005} continue
-  if {$y1 - $y0 - 2 * $ram_height < $least_band} continue
-  lassign [macro_plan $core] gap plan
-  if {$gap < $least_gap} continue
-  set free [free_area $core $plan]
-  if {$scan_area / $free <= $target} break
+  if {$chosen ne "" && $width * $width / ($::env(ASPECT) + 0.005) > [lindex $chosen 2]} break
+  set least_rows [expr {int(ceil(($width / ($::env(ASPECT) + 0.005) - 2 * $margin) / $row_height - 1e-6))}]
+  set most_rows [expr {int(floor(($width / ($::env(ASPECT) - 0.005) - 2 * $margin) / $row_height + 1e-6))}]
+  for {set rows $least_rows} {$rows <= $most_rows} {incr rows} {
+    set core [core_for $width $rows]
+    lassign $core x0 y0 x1 y1
+    set height [expr {$y1 + $margin}]
+    if {$y1 - $y0 - 2 * $ram_height < $least_band} continue
+    lassign [macro_plan $core] gap plan
+    if {$gap < $least_gap} continue
+    set free [free_area $core $plan]
+    set area [expr {$width * $height}]
+    lappend candidates [list $groups $rows $area [expr {$scan_area / $free}] $width $height]
+    if {$scan_area / $free <= $target && ($chosen eq "" || $area < [lindex $chosen 2])} {
+      set chosen [list $groups $rows $area $core $gap $plan $free]
+    }
+  }
 }
-if {$groups == 10000} {
+if {$chosen eq ""} {
   error "no outline up to [format %.0f $width] um wide holds the cells at $::env(CORE_UTILIZATION)%"
 }
+lassign $chosen groups rows area core gap plan free
+set width [expr {2 * $m7_offset + $groups * $track_group}]
 set width [format %.3f $width]
 set height [format %.3f [expr {[lindex $core 3] + $margin}]]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area $core -site $::env(SITE)
@@ -250,7 +276,7 @@ proc bus {name high {low 0}} {
 
 lassign $core core_x0 core_y0 core_x1 core_y1
 set band_low [expr {$core_y0 + $ram_height + $halo_y}]
-set band_high [expr {$core_y1 - $ram_height - $halo_y}]
+set band_high [expr {[lindex [lsearch -inline -index 0 $plan [lindex $level_macros 0]] 2] - $halo_y}]
 set middle [expr {($core_y0 + $core_y1) / 2.0}]
 set side_layers [env_list PIN_LAYERS_SIDE]
 set clock_layer $::env(CLOCK_PIN_LAYER)
@@ -323,10 +349,24 @@ set report [open $::env(BUILD)/reports/floorplan.rpt w]
 puts $report [format "die_um %.3f %.3f" $width $height]
 puts $report [format "core_um %.3f %.3f %.3f %.3f" {*}$core]
 puts $report [format "pair_gap_um %.2f" $gap]
+puts $report [format "outline_groups %d rows %d" $groups $rows]
+puts $report [format "netlist_cell_area_um2 %.1f" $netlist_area]
+puts $report [format "spare_cell_area_um2 %.1f" $spare_area]
 puts $report [format "scan_cell_area_um2 %.1f" $scan_area]
 puts $report [format "free_area_um2 %.1f" $free]
 puts $report [format "utilization_pct %.1f" [expr {100.0 * $scan_area / $free}]]
 puts $report [format "reserved_m7_tracks %d" $reserved]
+close $report
+
+# outlines next to the chosen one, smallest first
+set report [open $::env(BUILD)/reports/outline_candidates.rpt w]
+puts $report "groups rows width_um height_um area_um2 utilization_pct"
+foreach candidate [lsort -real -index 2 $candidates] {
+  lassign $candidate track_groups row_count outline_area share outline_width outline_height
+  if {abs($outline_area - [lindex $chosen 2]) > 400.0} continue
+  puts $report [format "%d %d %.3f %.3f %.1f %.2f" $track_groups $row_count $outline_width $outline_height \
+    $outline_area [expr {100.0 * $share}]]
+}
 close $report
 
 check_macros

@@ -1,5 +1,5 @@
 source flow/common.tcl
-open_stage $::env(BUILD)/taps.odb
+open_stage $::env(BUILD)/spares.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -26,8 +26,17 @@ foreach inst [$block getInsts] {
       lappend nets [[$iterm getMTerm] getName] [$iterm getNet]
     }
   }
+  set origin [$inst getOrigin]
+  set orient [$inst getOrient]
+  set status [$inst getPlacementStatus]
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block $twin $inst_name]
+  # a spare flop keeps its place
+  if {$status ne "NONE" && $status ne "UNPLACED"} {
+    $scan_flop setOrient $orient
+    $scan_flop setOrigin {*}$origin
+    $scan_flop setPlacementStatus $status
+  }
   foreach {pin net} $nets {
     [$scan_flop findITerm $pin] connect $net
   }
