@@ -177,14 +177,17 @@ SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
 handoff-reports: RULES_STAGE := final
 handoff-reports: POWER_STAGE := final
 handoff-reports: check-rules idle-power $(BUILD)/final.odb $(BUILD)/final.def scripts/scan_table.tcl \
-  scripts/handoff_reports.py
+  scripts/handoff_reports.py scripts/spare_report.tcl
 	@mkdir -p $(VIEWS) $(CHECKS_DIR)
-	@rm -f $(foreach report,rules idle_power static_drop scan_chains,$(VIEWS)/$(TOP)_$(report).rpt)
+	@rm -f $(foreach report,rules idle_power static_drop scan_chains spares,$(VIEWS)/$(TOP)_$(report).rpt)
 	python3 scripts/handoff_reports.py rules $(CHECKS_DIR)/rules.log $(VIEWS)/$(TOP)_rules.rpt
 	python3 scripts/handoff_reports.py idle-power $(POWER_DIR)/idle-power.log $(VIEWS)/$(TOP)_idle_power.rpt
 	python3 scripts/handoff_reports.py drop $(SIGNOFF_REPORT) $(BUILD)/final.def $(VIEWS)/$(TOP)_static_drop.rpt
 	SCAN_TABLE_DB=$(BUILD)/final.odb SCAN_TABLE_OUT=$(VIEWS)/$(TOP)_scan_chains.rpt \
 	  $(call run_layout,scripts/scan_table.tcl,$(CHECKS_DIR)/scan_table.log)
+	@status=0; SPARE_DB=$(BUILD)/final.odb SPARE_REPORT=$(VIEWS)/$(TOP)_spares.rpt \
+	  $(call layout_status,scripts/spare_report.tcl,$(CHECKS_DIR)/spares.log) || status=1; \
+	$(call show_items,$(CHECKS_DIR)/spares.log,1); exit $$status
 
 # decap capacitance and leakage from the kit's transistor netlists, with their totals over a placed block
 # DECAP_LAYOUT takes a database, a DEF or a list of masters with their instance counts. It is read as it stands and
@@ -254,3 +257,12 @@ check-views-timing: $(VIEW_MODEL_TABLES) $(foreach mode,func shift,$(foreach cor
 	@status=0; for mode in func shift; do \
 	  VIEW_CHECK_STEP=timing VIEW_CHECK_MODE=$$mode tclsh scripts/check_views.tcl || status=1; \
 	done; exit $$status
+
+# the spare report must fail when the layout holds other groups than the settings name
+.PHONY: spare-report-fails
+spare-report-fails: $(BUILD)/final.odb scripts/spare_report.tcl
+	@mkdir -p $(CHECKS_DIR)
+	if SPARE_GROUPS=$$(($(SPARE_GROUPS) - 1)) SPARE_DB=$< SPARE_REPORT=$(CHECKS_DIR)/spares_spoiled.rpt \
+	  $(call layout_status,scripts/spare_report.tcl,$(CHECKS_DIR)/spares_spoiled.log); then \
+	  echo "the spare report passed a wrong group count"; exit 1; fi
+	grep -E "^FAIL spares" $(CHECKS_DIR)/spares_spoiled.log
