@@ -266,3 +266,29 @@ spare-report-fails: $(BUILD)/final.odb scripts/spare_report.tcl
 	  $(call layout_status,scripts/spare_report.tcl,$(CHECKS_DIR)/spares_spoiled.log); then \
 	  echo "the spare report passed a wrong group count"; exit 1; fi
 	grep -E "^FAIL spares" $(CHECKS_DIR)/spares_spoiled.log
+
+# flow and sign-off timing side by side by endpoint class, setup at SS and hold at FF: the routed block as the flow's
+# timer reads it, one corner a session as in timing-classes, against the endpoint slacks of the sign-off command's
+# reports. Neither the block nor the reports are prerequisites, so that a copied layout never starts the flow.
+# CORRELATION_SPEF may name the sign-off command's own extraction, which parts the extraction from the timer.
+.PHONY: timing-correlation
+CORRELATION_SESSIONS := func_slow func_fast shift_slow shift_fast
+CORRELATION_SIGNOFF ?= $(patsubst %/,%,$(dir $(SIGNOFF_REPORT)))
+CORRELATION_SPEF ?= $(BUILD)/final.spef
+CORRELATION_DIR := $(CHECKS_DIR)/correlation
+CORRELATION_REPORT ?= $(CHECKS_DIR)/timing_correlation.rpt
+
+timing-correlation: scripts/timing_correlation.tcl scripts/timing_correlation.py $(FUNC_SDC) $(SHIFT_SDC)
+	@for file in $(BUILD)/final.odb $(CORRELATION_SPEF) $(CORRELATION_SIGNOFF)/report.json; do \
+	  test -f $$file || { echo "FAIL timing_correlation $$file is missing"; exit 1; }; done
+	@mkdir -p $(CORRELATION_DIR)
+	@rm -f $(CORRELATION_DIR)/correlation_*.tsv $(CORRELATION_REPORT)
+	@for session in $(CORRELATION_SESSIONS); do \
+	  CORRELATION_MODE=$${session%_*} CORRELATION_CORNER=$${session#*_} CORRELATION_DB=$(BUILD)/final.odb \
+	    CORRELATION_SPEF=$(CORRELATION_SPEF) CORRELATION_OUT=$(CORRELATION_DIR)/correlation_$$session.tsv \
+	    $(call run_layout,scripts/timing_correlation.tcl,$(CORRELATION_DIR)/correlation_$$session.log); \
+	done
+	@python3 scripts/timing_correlation.py --flow $(CORRELATION_DIR) --signoff $(CORRELATION_SIGNOFF) \
+	  --modes $(sort $(foreach session,$(CORRELATION_SESSIONS),$(firstword $(subst _, ,$(session))))) \
+	  --flow-source "$(BUILD)/final.odb with $(CORRELATION_SPEF), read by the flow's timer as in timing-classes" \
+	  --out $(CORRELATION_REPORT)
