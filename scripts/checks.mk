@@ -292,3 +292,18 @@ timing-correlation: scripts/timing_correlation.tcl scripts/timing_correlation.py
 	  --modes $(sort $(foreach session,$(CORRELATION_SESSIONS),$(firstword $(subst _, ,$(session))))) \
 	  --flow-source "$(BUILD)/final.odb with $(CORRELATION_SPEF), read by the flow's timer as in timing-classes" \
 	  --out $(CORRELATION_REPORT)
+
+# first-order droop of the root gate's wake step, with and without the decaps: the step current of the standard cells
+# from the idle-power report and the sign-off power, the rail capacitance of the decaps, the cells and the grid, and
+# the grid's resistance from the static drop; an estimate, read from the files as they stand
+.PHONY: wake-droop
+WAKE_DECAP ?= $(DECAP_DIR)/decap_totals.txt
+WAKE_POWER ?= $(VIEWS)/$(TOP)_idle_power.rpt
+WAKE_REPORT ?= $(CHECKS_DIR)/wake_droop.rpt
+
+wake-droop: scripts/wake_droop.py
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/wake_droop.py --def $(BUILD)/final.def --tech-lef $(TECH_LEF) --spef $(BUILD)/final.spef \
+	  --decap $(WAKE_DECAP) --idle-power $(WAKE_POWER) --signoff $(SIGNOFF_REPORT) > $(WAKE_REPORT).tmp; \
+	status=$$?; cat $(WAKE_REPORT).tmp; \
+	if [ $$status -ne 0 ]; then rm -f $(WAKE_REPORT).tmp; exit 1; fi; mv $(WAKE_REPORT).tmp $(WAKE_REPORT)
