@@ -79,4 +79,5 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D flow=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k -j $(SIGNOFF_CHECK_JOBS) $(SIGNOFF_CHECKS) SCAN_STAGE=final POWER_STAGE=final \
 	  THREADS=$(SIGNOFF_CHECK_THREADS) || status=1; \
+	$(MAKE) -k $(SIGNOFF_LATE_CHECKS) || status=1; \
 	exit $$status

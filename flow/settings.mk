@@ -165,7 +165,9 @@ SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
 # the project's own checks, as make targets
 SIGNOFF_CHECKS := check-rules check-utilization check-slvt idle-power sim-x scan-sim check-abstract check-views-sdc \
-  check-views-timing timing-classes decap-figures handoff-reports
+  check-views-timing timing-classes timing-correlation decap-figures handoff-reports
+# checks that read the reports of those above
+SIGNOFF_LATE_CHECKS := wake-droop
 # they run four at a time, two threads each
 SIGNOFF_CHECK_JOBS := 4
 SIGNOFF_CHECK_THREADS := 2
