@@ -90,6 +90,20 @@ if {$step eq "measure"} {
   set ::clock_tree_built 1
   read_sdc $::env(VIEW_CHECK_SDC)
 
+  # A clock gate whose test pin is held at 1 makes its conditional fall-only arc true, and this timer then drops the
+  # gate's plain arc, so no rising edge reaches the registers behind it (all but the ungated branch in shift). The
+  # test pin is set to unknown on the flat block, so that those registers are clocked as the view writer and
+  # sign-off clock them; the propagated 1 then differs from it, which the timer would report as a warning.
+  if {$::env(VIEW_CHECK_KIND) eq "flat"} {
+    set gates [get_cells -hierarchical -filter "ref_name =~ $::env(CLOCK_GATE_CELLS)"]
+    foreach pin [get_pins -quiet -of_objects $gates -filter "lib_pin_name == SE"] {
+      if {[sta::pin_sim_logic_value $pin] eq "1"} {
+        suppress_msg 1521
+        set_logic_dc $pin
+      }
+    }
+  }
+
   set table [open $out.part w]
   puts $table "wns setup [format_slack [worst_slack -max]] hold [format_slack [worst_slack -min]]"
   foreach port [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]] {
