@@ -309,22 +309,28 @@ macros, with the pins and names of the LEF, for RTL and netlist simulation.
 Floorplan
 ---------
 
-Data flows from west to east. The outline is 213.280 um by 142.560 um (3:2, long east-west) with a core margin of
-2.16 um. Its width is twice the M7 track offset plus 833 groups of four M7 tracks (0.256 um a group), so that a
+Data flows from west to east. The outline is 212.512 um by 142.020 um (3:2, long east-west) with a core margin of
+2.16 um. Its width is twice the M7 track offset plus 830 groups of four M7 tracks (0.256 um a group), so that a
 mirrored copy keeps every fourth M7 track, counted from its origin, on the chip's grid. The core height is a whole
-number of eight-row groups (2.16 um), which keeps the macros' M4 pins on their tracks. The width is the smallest such
-value at which the standard-cell area of the scan-inserted netlist is at most 52% of the core area less the macros
-and their halos, and at which the outline is within 0.5% of 3:2. The scan-inserted netlist has 8,045.5 um2 of
-standard cells, which at 52% need 15,472 um2 of free core. The smallest outline that meets this and the steps above
-leaves 15,724.2 um2 of free core (51.2%) and has an area of 213.280 x 142.560 = 30,405.2 um2, which is the die-area
-limit of the block (at most 30,406 um2). The outline stays fixed while the RTL is frozen.
+number of rows (0.27 um), 510 rows here. The M4 tracks lie at 0.012 + 0.048k um, so a macro standing at a multiple
+of 0.048 um keeps its M4 pins on their tracks. The south macro row stands on the core's bottom edge (2.160 um), and
+the north row at the highest multiple of 0.048 um at or below the core top less the macro height. The gap of less
+than 0.048 um above the north row lies inside its halo.
+
+The outline is the smallest within 0.5% of 3:2 at which the standard-cell area of the scan-inserted netlist, with
+its spare cells, is at most 52% of the core area less the macros and their halos. The netlist has 8,017.6 um2 of
+standard cells once its flops are counted as scan flops, and the 24 spare groups add 43.4 um2, so 8,061.0 um2 at 52%
+need 15,502 um2 of free core. The smallest outline that meets this is 830 groups by 510 rows, which leaves 15,501.9
+um2 of free core (52.00%) and has an area of 212.512 x 142.020 = 30,181.0 um2, under the die-area limit of the block
+(at most 30,406 um2). The floorplan report ``outline_candidates.rpt`` lists the outlines around it, and
+``runs/outline.rst`` gives them.
 
 The sixteen ``fakeram_256x64`` macros stand upright in a north row along the top of the core and a south row along
 its bottom. From west to east each row holds a level-buffer pair, two bitmap pairs and a result-FIFO pair. The two
 macros of a pair turn their pin edges (all pins are on the macro's west edge, on M4) into a shared channel of 12 um,
 so the western macro of each pair is mirrored (MY) and the eastern one is R0. The channel holds each macro's
 interface registers, their hold buffers and, for bitmaps, the bit select. Pairs turn their pinless backs to each
-other across a gap of 9.06 um. Soft blockages 3 um deep keep band logic out of each channel's mouth. The three
+other across a gap of 8.80 um. Soft blockages 3 um deep keep band logic out of each channel's mouth. The three
 ``fakeram_32x46`` macros of the predicate table sit side by side at the centre of the band between the rows. Every
 macro has a halo of 1.08 um.
 
@@ -345,7 +351,12 @@ M1 and M2 rails follow the rows. M5 straps (0.12 um, a VDD and VSS pair every 5.
 pair every 2.7 um) cover the core and the macros. Over each macro a denser set of M5 straps (a pair every 1.08 um)
 reaches the macros' M4 supply pins and joins the M6 straps, because every ``fakeram_256x64`` draws about 11 mA in
 the workload. M7 straps, one track wide, join M6 to M8 with a pair every 5.376 um. VDD and VSS straps of 1.6 um on
-M8 (a pair every 7.2 um) and M9 (a pair every 7.424 um) cross the block and are its supply pins. Signals use M1 to
+M8 (a pair every 7.2 um) and M9 cross the block and are its supply pins. The vertical M9 straps alternate between
+VSS and VDD every 3.712 um, so each net repeats every 7.424 um, and an odd number of them is centred on the die with
+a VSS strap at each end (55 straps, 28 VSS and 27 VDD). Every M9 strap therefore keeps its place and its net in a
+mirrored copy, as the reserved M7 tracks do, and one chip grid meets the block in R0 and MY. An even count, or VDD
+and VSS in pairs, would put a VDD strap where a mirrored copy has a VSS strap. The horizontal M8 straps keep their
+rows under mirroring. Signals use M1 to
 M7 and never M8 or M9. The static drop limit is 2% of the 0.7 V supply on each net.
 
 Every fourth M7 track, counted from the block origin, is blocked over the full height before any routing, for supply
@@ -357,6 +368,48 @@ Free sites are filled with the kit's decap cells, the largest that fits first (`
 threshold flavour of the neighbouring cells), and the gaps of one and two sites with plain fillers. The decaps hold
 up the supply when the root gate wakes the whole core within three cycles. The kit has no Liberty view of them, so
 their leakage is not in the timing or power reports and is added from SPICE figures of the kit's cell netlists.
+
+Spare cells
+-----------
+
+Spare cells allow a later change to be made in the metal layers only. They stand in 24 groups on a regular grid:
+16 over the band between the macro rows (eight columns at one third and two thirds of its height) and one in the
+middle of each pair channel. A group holds 17 cells on two or three short rows near its grid point, at least two
+free sites apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+   * - ``INVx2``, ``INVx4``
+     - 2, 1
+   * - ``BUFx2``, ``BUFx4``
+     - 2, 1
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1, 1
+   * - ``AO22x1``
+     - 2
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1, 1
+   * - ``DFFHQNx1`` (a scan flop after the swap)
+     - 1
+
+All are of the RVT flavour. The kit has no 2:1 multiplexer, so a multiplexer is built from an ``AO22`` and an
+inverter. The 408 cells take 43.4 um2, 0.5% of the standard-cell area, and count in the utilization, the cell figures
+and the padding rule. Logic inputs are tied to the group's tie cells (``NOR2`` and ``OAI22`` inputs high, the others
+low) and outputs are open. Spare instance names start with ``spare_`` and give the group (``spare_07_nand2_1``).
+
+The spare flop takes the gated core clock from the root gate and only its D input is tied, so scan swap and stitching
+take it like any other flop and the clock tree gives it a nearby leaf. A metal-only change then moves only its D and
+its output, which today feeds the next flop's scan input. With its D tied low the flop holds 0 after the first
+core clock edge, and in functional mode its output reaches no port or register. The groups are held at their grid
+points through global placement and legalized with the other cells. The combinational spares are marked
+``dont_touch``, so timing and electrical repair leave them alone. The flops are left free, because the clock tree
+builder does not take a ``dont_touch`` sink. ``make handoff-reports`` writes the spare-cell report (group, instance,
+cell, location, orientation and clock driver).
 
 Scan
 ----

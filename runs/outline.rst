@@ -41,3 +41,69 @@ The worst setup path runs from the aligner's beat register to a bitmap address r
 
 The floorplan check passed all its items on this placement. The layout is in ``tulle_npe_placed.png``. Nothing was
 routed, and the hold misses wait for the clock tree and hold repair.
+
+Release 1.1 outline in single rows
+----------------------------------
+
+Release 1.0 kept the core height in groups of eight rows (2.16 um) so that the north macro row, which stood on the
+core's top edge, kept its M4 pins on their tracks. Within 0.5% of 3:2 that step left only about 51% or about 54%,
+and the chosen outline of 213.280 x 142.560 um read 50.99% against the check's window of 51% to 52%. The north row
+now stands at the highest multiple of 0.048 um (the M4 pitch) under the core top, so the height moves in single rows
+(0.27 um). The 24 spare groups (43.4 um2) are counted with the scan-inserted netlist (8,017.6 um2) before the
+search, which makes 8,061.0 um2.
+
+The floorplan stage lists every outline within 0.5% of 3:2 and within 400 um2 of the chosen one
+(``outline_candidates.rpt``, build on commit ``6980072``). The chosen outline is the smallest at or under 52%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M7 groups
+     - rows
+     - die (um)
+     - area (um2)
+     - utilization
+   * - 829
+     - 509
+     - 212.256 x 141.750
+     - 30,087.3
+     - 52.30%
+   * - 831
+     - 508
+     - 212.768 x 141.480
+     - 30,102.4
+     - 52.25%
+   * - 830
+     - 509
+     - 212.512 x 141.750
+     - 30,123.6
+     - 52.17%
+   * - 831
+     - 509
+     - 212.768 x 141.750
+     - 30,159.9
+     - 52.05%
+   * - **830**
+     - **510**
+     - **212.512 x 142.020**
+     - **30,181.0**
+     - **52.00%**
+   * - 832
+     - 509
+     - 213.024 x 141.750
+     - 30,196.2
+     - 51.95%
+   * - 831
+     - 510
+     - 212.768 x 142.020
+     - 30,217.3
+     - 51.88%
+   * - 832
+     - 510
+     - 213.024 x 142.020
+     - 30,253.7
+     - 51.78%
+
+``make check-utilization`` reads the scan-swap database with its spares and passes at 52.00% (52,314 cells of
+8,061.0 um2 in 15,501.9 um2 of free core). The die is 224 um2 smaller than release 1.0's in each of the sixteen
+copies. The gap between pairs went from 9.06 um to 8.80 um.
