@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it. A second set of cases was worked
 through the plan and the requirements later, and one more (A1) came from the bench after the RTL was written. The L
-cases come from a reading of the signed-off block and its scripts, each then shown by a check or a test. Each
+cases come from a reading of the signed-off block and its scripts, each then shown by a check or a test. The V cases
+come from a reading of release 1.0, one run of its ``make signoff``, and the plan of release 1.1. Each
 row gives the failing case, its severity, the fix now in the design, and the bench run or flow run that covers it.
 Bench runs are named by their ``+test`` argument.
 
@@ -177,3 +178,69 @@ Bench runs are named by their ``+test`` argument.
      - medium
      - Free sites are filled with the kit's decap cells, largest first.
      - ``make decap-figures`` (capacitance and leakage of the fill), static drop and idle power on the routed block
+   * - V1
+     - The core height moved in steps of eight rows (2.16 um) because the north macro row stood on the core top, and
+       within 0.5% of 3:2 that step allowed only about 51% or 54%, so release 1.0 started at 50.99% against 52%.
+     - medium
+     - The core height moves in single rows (0.27 um), and the outline search takes the smallest outline at or under
+       52%: 212.512 x 142.020 um at 52.00%.
+     - ``make check-utilization`` on the scan-swap database (window 51% to 52%), and the floorplan's list of
+       candidate outlines in runs/outline.rst
+   * - V2
+     - A north row kept on the eight-row grid can leave up to 1.62 um of strip above it, which the utilization counts
+       as free core although no cell can use it.
+     - medium
+     - The north row stands at the highest multiple of the M4 pitch (0.048 um) under the core top, and its halo covers
+       the gap of less than one pitch.
+     - the floorplan check (macro halos, pins on their tracks) and ``make check-utilization``
+   * - V3
+     - The outline search counted the cell area before the spares existed, so an outline chosen at 51.9% would read
+       52.4% with them and fail the window.
+     - high
+     - The spare cells are counted in the cell area before the search, and the spares stage creates them before scan
+       swap, so the utilization check reads them.
+     - ``make check-utilization``: 8,061.0 um2 with the 43.4 um2 of spares
+   * - V4
+     - A spare flop with a tied clock is neither swapped nor stitched, and an unclocked register pin fails the
+       constrained check.
+     - high
+     - Each spare flop takes the gated core clock and only its D is tied, so it is swapped, stitched and given a
+       nearby leaf of the clock tree like any flop.
+     - the scan chain check (10,398 scan flops, chains of 686 and 687), ``make scan-sim``, the spare report's clock
+       driver column, and the sign-off equivalence, structure and constrained checks
+   * - V5
+     - The kit has no 2:1 multiplexer for a spare.
+     - low
+     - Each group holds two ``AO22`` cells and three inverters, which make a multiplexer.
+     - the spare report (``make handoff-reports``)
+   * - V6
+     - The M9 straps started 4.0 um from the west edge, so a mirrored copy put them off the grid that meets an R0 copy.
+     - medium
+     - The M9 straps are centred on the die, VSS and VDD alternating at half the pitch with a VSS strap at each end,
+       so each keeps its place and net under mirroring.
+     - ``make check-abstract`` (``supply_straps``), which fails on release 1.0's abstract (runs/abstract_straps.rst)
+   * - V7
+     - The README and the integration notes gave different distances of the views from the flat block (194 ps and
+       0.8 ps against 166 ps and 0.7 ps), from two runs on two layouts.
+     - low
+     - Both give one run's figures and name it.
+     - ``make check-views-timing`` in the release run
+   * - V8
+     - The shift views read up to 194 ps tighter than the flat block.
+     - low
+     - The views were right. In shift the root gate's test pin is held at 1, and the flat reading in the check then
+       passed no rising edge through the gate, so all but the ungated registers were untimed. The check clocks them
+       as sign-off does, and the shift views agree with the block.
+     - ``make check-views-timing``, both modes within its tolerance
+   * - V9
+     - The flow read register-to-register setup 17 ps tighter than sign-off, and closure rested on the flow's figure.
+     - low
+     - The correlation is stated by endpoint class: about half the offset is the flow's extraction and half one
+       cell's state-dependent arcs in the two timer releases. The flow reads every setup class tighter.
+     - ``make timing-correlation`` in runs/closure_1_1.rst
+   * - V10
+     - No figure gave the droop of the root gate's wake step with and without the decaps.
+     - low
+     - A first-order estimate from the step current and the rail capacitance is given, marked as an estimate, in
+       the specification's power grid section.
+     - ``make wake-droop``
