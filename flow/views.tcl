@@ -77,11 +77,23 @@ proc clock_arrival {clock pin} {
 # hand-off SDC: every port delay that counts from a register's clock arrival becomes a number from the clock edge at
 # the port, with the late arrival for setup and the early one for hold, as the timer takes a reference pin
 if {$::env(VIEW_KIND) eq "sdc"} {
+  # In shift the root gate's test pin is held at 1, and this timer then passes no rising edge through the gate, so
+  # the mean arrival and the reference registers would be taken over the ungated branch alone. The pin is made
+  # unknown ahead of the constraints, which clocks every register as sign-off does, and kept out of the SDC.
+  if {$mode eq "shift"} {
+    suppress_msg 1521
+    foreach pin [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name =~ $::env(CLOCK_GATE_CELLS)"] \
+      -filter "lib_pin_name == SE"] {
+      set_logic_dc $pin
+    }
+  }
   read_sdc $sdc
   set written $views/${mode}_${corner}_written.sdc
   write_sdc -no_timestamp $written
   set channel [open $written]
-  set lines [split [string trimright [read $channel] "\n"] "\n"]
+  set lines [lmap line [split [string trimright [read $channel] "\n"] "\n"] {
+    expr {[string match "set_logic_dc *" $line] ? [continue] : $line}
+  }]
   close $channel
   file delete $written
 

@@ -88,21 +88,20 @@ if {$step eq "measure"} {
     link_design $::env(TOP)_wrapper
   }
   set ::clock_tree_built 1
-  read_sdc $::env(VIEW_CHECK_SDC)
 
-  # A clock gate whose test pin is held at 1 makes its conditional fall-only arc true, and this timer then drops the
-  # gate's plain arc, so no rising edge reaches the registers behind it (all but the ungated branch in shift). The
-  # test pin is set to unknown on the flat block, so that those registers are clocked as the view writer and
-  # sign-off clock them; the propagated 1 then differs from it, which the timer would report as a warning.
-  if {$::env(VIEW_CHECK_KIND) eq "flat"} {
+  # In shift the root gate's test pin is held at 1, which makes the gate's conditional fall-only arc true, and this
+  # timer then drops the gate's plain arc, so no rising edge reaches the registers behind it. The pin is made unknown
+  # on the flat block ahead of the constraints, so that those registers are clocked, and the reference registers of
+  # the port budgets chosen, as the view writer and sign-off do. The propagated 1 then differs from it, which the
+  # timer would report as a warning.
+  if {$::env(VIEW_CHECK_KIND) eq "flat" && $mode eq "shift"} {
+    suppress_msg 1521
     set gates [get_cells -hierarchical -filter "ref_name =~ $::env(CLOCK_GATE_CELLS)"]
     foreach pin [get_pins -quiet -of_objects $gates -filter "lib_pin_name == SE"] {
-      if {[sta::pin_sim_logic_value $pin] eq "1"} {
-        suppress_msg 1521
-        set_logic_dc $pin
-      }
+      set_logic_dc $pin
     }
   }
+  read_sdc $::env(VIEW_CHECK_SDC)
 
   set table [open $out.part w]
   puts $table "wns setup [format_slack [worst_slack -max]] hold [format_slack [worst_slack -min]]"
