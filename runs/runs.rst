@@ -120,3 +120,23 @@ routed as the stage says. ``signoff.csv`` holds the main figures of the last who
      - none
      - 0
      - 8,703
+   * - :doc:`closure_1_1`, placement of the single-row outline
+     - ``6980072``
+     - detailed placement, floorplan check pass
+     - 55,935
+     - +20.3 (ideal clocks)
+     - 0
+     - -6.2 (before the clock tree)
+     - not routed
+     - not routed
+     - 8,411
+   * - :doc:`closure_1_1`, record run
+     - ``883f01e``
+     - GDS, views, whole sign-off, SIGNOFF PASS, ``runs/signoff.csv`` renewed
+     - 60,159
+     - +56.4 (sign-off)
+     - 0
+     - +14.1 (sign-off)
+     - 2 gcell edges one track over after global route
+     - 0
+     - 8,732
