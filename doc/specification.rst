@@ -369,6 +369,20 @@ threshold flavour of the neighbouring cells), and the gaps of one and two sites 
 up the supply when the root gate wakes the whole core within three cycles. The kit has no Liberty view of them, so
 their leakage is not in the timing or power reports and is added from SPICE figures of the kit's cell netlists.
 
+When the root gate opens after idle, the whole core clock starts within three cycles, and the standard cells draw up
+to 47.5 mA (33.5 mW at 0.70 V in the workload at TT, less the 0.23 mW idle figure). The clock tree and registers
+alone draw 30.2 mA while the pipeline is still empty. Until the chip's supply network responds, the charge comes from
+the capacitance between the rails: 82.6 pF of decaps, about 41 pF in the cells and about 2 pF between the supply
+straps. A first-order estimate (``make wake-droop``) gives a droop of 10% of the supply after 185 ps at full load
+with the decaps and after 63 ps without them, so the decaps triple the time the chip's grid has to respond. The rail
+capacitance alone cannot carry the step for a whole cycle (378 mV at full load with the decaps), so the chip's grid
+and package must respond within about 0.2 ns, or the chip must keep the sixteen instances from waking in the same
+cycle. The block's own grid adds about 4 mV of resistive drop (80 mOhm for VDD and VSS together, from the static
+drop), and with the rail capacitance it responds in about 10 ps. The SRAMs start drawing with the first accesses and
+are not in the step. These figures are estimates: the cell capacitance is half the extracted wire capacitance and
+leaves out pin and diffusion capacitance, and the grid capacitance assumes a relative permittivity of 3.0 and a
+metal thickness of twice the minimum width, which the kit does not give.
+
 Spare cells
 -----------
 
