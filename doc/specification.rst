@@ -425,6 +425,12 @@ points through global placement and legalized with the other cells. The combinat
 builder does not take a ``dont_touch`` sink. ``make handoff-reports`` writes the spare-cell report (group, instance,
 cell, location, orientation and clock driver).
 
+The sign-off configuration declares no spare cell. The sign-off command compares the netlist with the RTL register by
+register in functional mode, where a spare flop feeds no port or register, and takes cells with tied inputs and open
+outputs without an entry in its structure check. Its equivalence, RTL, structure, netlist-bench and constrained-
+endpoint checks all passed with the spares in the netlist, and so did the project's own equivalence run of the placed
+netlist.
+
 Scan
 ----
 

@@ -84,3 +84,14 @@ the cells had an input activity of 0.2, and sources stood every 7.2 um along eac
 and was not run. The new outline was not built, nothing was routed on the new grid, and no design-rule check ran on
 the moved M8 to M9 vias. On the abstract of the grid stage, pin access and obstruction see no routing, so those two
 items are weak there.
+
+On the routed block
+-------------------
+
+The release 1.1 record run (:doc:`closure_1_1`) built the new grid on the new outline and routed it. The abstract of
+that block passed all eight items, among them::
+
+    PASS supply_straps        0 of 93 straps off their place in MY; M8 horizontal 38, M9 vertical 55
+
+and the sign-off command's grid, DRC and LVS checks passed on it, with a static drop of 1.25% on VDD and 1.42% on
+VSS at the same worst point as release 1.0.
