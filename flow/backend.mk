@@ -72,7 +72,10 @@ update-views: $(VIEWS)/$(TOP).lef $(FUNC_VIEW_LIBS)
 
 # a clean rebuild of every stage, then the sign-off command and the project's own checks on the routed block; all
 # run, and any failure fails the target
+# decap-figures reads the kit's SPICE netlists and models, which only the kit under PDK_ROOT holds, so a missing
+# kit stops the target before the rebuild rather than at its end
 signoff:
+	@test -d "$(PDK_ROOT)/asap7/netlist" || { echo "signoff: PDK_ROOT must hold the asap7 kit's SPICE netlists"; exit 1; }
 	$(MAKE) clean-flow
 	$(MAKE) views
 	status=0; \
