@@ -12,7 +12,7 @@ Views
 abstract, a Liberty timing view for each mode and corner, the netlist, the extracted SPEF and an SDC for each mode.
 The abstract and the three functional Liberty views are also committed in ``views/``, and the sign-off command holds
 them equal to a fresh build. ``make handoff-reports`` writes the rule report, the idle-power report, the static-drop
-summary of each rail and the scan chain table beside the views.
+summary of each rail, the scan chain table and the spare-cell report beside the views.
 
 .. list-table::
    :header-rows: 1
@@ -32,15 +32,15 @@ summary of each rail and the scan chain table beside the views.
    * - ``func_slow.sdc`` and the like
      - port budgets of one mode at one corner
    * - ``tulle_npe_rules.rpt``, ``tulle_npe_idle_power.rpt``, ``tulle_npe_static_drop.rpt``,
-       ``tulle_npe_scan_chains.rpt``
+       ``tulle_npe_scan_chains.rpt``, ``tulle_npe_spares.rpt``
      - hand-off reports
 
 Abstract and placement
 ----------------------
 
-The abstract is a ``CLASS BLOCK`` macro of 213.280 um by 142.560 um with ``ORIGIN 0 0`` and ``SYMMETRY Y``. The block
+The abstract is a ``CLASS BLOCK`` macro of 212.512 um by 142.020 um with ``ORIGIN 0 0`` and ``SYMMETRY Y``. The block
 may be placed as R0 or mirrored about its vertical axis (MY), and in no other orientation. Its origin must be placed
-at a multiple of 0.256 um on the chip's M7 grid. The 834 reserved M7 tracks then lie at 0.016 um plus multiples of
+at a multiple of 0.256 um on the chip's M7 grid. The 831 reserved M7 tracks then lie at 0.016 um plus multiples of
 0.256 um from the block origin in both orientations, and they are the chip's reserved tracks.
 
 The abstract's pins are the block's own shapes: the stream and configuration pins on M4 and M6 at the west and east
@@ -54,11 +54,16 @@ orientations. Chip routes use no other M7 track over the block, and no M8 or M9 
 Supplies
 --------
 
-VDD and VSS are the block's M8 and M9 straps. The chip grid must drop onto every strap. The block's static drop was
+VDD and VSS are the block's M8 and M9 straps (1.6 um wide). The horizontal M8 straps come in VDD and VSS pairs every
+7.2 um. The 55 vertical M9 straps alternate between VSS and VDD every 3.712 um, centred on the block's vertical
+centre line with a VSS strap at each end, so a mirrored copy has the same straps at the same places on the same
+nets. A chip grid that meets one copy therefore meets all sixteen in either orientation, and ``make check-abstract``
+holds the abstract to this. The chip grid must drop onto every strap. The block's static drop was
 signed off at 2% of the 0.7 V supply on each rail, measured from those pins, with 5 mW for each ``fakeram_256x64``
 and 1 mW for each ``fakeram_32x46``. The measured drop is given in the README's table. The drop of the chip's own
-grid down to the straps adds to it, and the chip's budget must leave room for both. The fill holds 35,441 decap
-cells, 87 pF between the rails at TT.
+grid down to the straps adds to it, and the chip's budget must leave room for both. The fill holds 35,607 decap
+cells, 82.6 pF between the rails at TT. The specification's power grid section estimates the droop of the wake step,
+which the chip's grid and package must carry within about 0.2 ns.
 
 Clocks
 ------
@@ -75,18 +80,17 @@ from the clock port to the register clock pins:
      - SS
      - TT
      - FF
-   * - ``clk`` in ``func``
-     - 272 ps
-     - 202 ps
-     - 163 ps
-   * - ``clk`` in ``shift``
-     - 280 ps
-     - 205 ps
-     - 161 ps
+   * - ``clk``, ``func`` and ``shift``
+     - 267 ps
+     - 198 ps
+     - 160 ps
    * - ``hclk``
      - 100 ps
      - 73 ps
-     - 56 ps
+     - 58 ps
+
+These are the mean arrivals that the hand-off SDC of each corner states in its first line, from the release 1.1
+run. In ``shift`` they are the same as in ``func``, because every register is clocked in both (see Port timing).
 
 Resets
 ------
@@ -100,10 +104,11 @@ Scan
 ----
 
 In scan shift ``test_mode`` and ``scan_en`` are 1 and both clock ports carry the 100 MHz scan clock. The block has
-sixteen chains: fifteen of 685 flops on ``clk`` and one of 99 flops on ``hclk``. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``. The data inverts at each flop and every chain has an odd length, so each chain shifts out the
-complement of what was shifted in. ``tulle_npe_scan_chains.rpt`` gives the first and
-last register of each chain. The reset synchronizers and stretch counters are not on a chain.
+sixteen chains: fifteen of 686 or 687 flops on ``clk`` (the 24 spare flops included) and one of 99 flops on
+``hclk``. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The data inverts at each flop, so a chain of odd length
+shifts out the complement of what was shifted in and a chain of even length shifts it out unchanged.
+``tulle_npe_scan_chains.rpt`` gives the length and the first and last register of each chain. The reset
+synchronizers and stretch counters are not on a chain.
 
 Port timing
 -----------
@@ -117,11 +122,27 @@ exact for setup at SS and hold at FF; a scenario at another corner uses the SDC 
 
 The Liberty views are written without the outside driver, so the chip's own cells drive the block's inputs, clock
 ports included, and the chip applies its 5% derate to the block's arcs as to any other cell. The functional views
-read port slack within 0.7 ps of the flat block at SS and FF. The shift views keep functional arcs that the flat
-block drops under case analysis and read up to 166 ps tighter, which costs margin only. Ports that are only bounded
+In the release 1.1 run ``make check-views-timing`` read the port slack of the functional and the shift views within
+0.8 ps of the flat block, setup at SS and hold at FF. In ``shift`` the root gate's test pin is held at 1, and
+OpenSTA then passes no rising edge through the gate, so a chip that times the netlist flat in ``shift`` with that
+timer leaves every register behind the gate untimed. The view step and the check set that pin to unknown ahead of
+the constraints, which clocks those registers as the sign-off command does, and a chip timing the netlist flat must
+do the same. Ports that are only bounded
 in length (``rst_n``, and ``scan_out`` in ``func``) keep that bound in the SDC, but the views time them as ordinary
 paths. A chip that times the block flat reads its hold 4 to 6 ps worse than the block alone, so hold is repaired
 16 ps beyond the uncertainty.
+
+Spare cells
+-----------
+
+Twenty-four groups of spare cells allow a later change in the metal layers only: sixteen on a grid over the band
+between the macro rows and one in each pair channel. A group holds two ``INVx2``, an ``INVx4``, two ``BUFx2``, a
+``BUFx4``, two ``NAND2x1``, two ``NOR2x1``, an ``AOI22x1``, an ``OAI22x1``, two ``AO22x1`` (a multiplexer is an
+``AO22`` and an inverter, since the kit has none), a ``TIEHIx1``, a ``TIELOx1`` and a scan flop, 408 cells and
+43.4 um2 in all. Logic inputs are tied within the group and outputs are open. The spare flop is clocked by a leaf of
+the gated core tree and sits on a scan chain. A change rewires its D input and its output, and the scan chain stays
+as it is. ``tulle_npe_spares.rpt`` lists each spare with its group, cell, location and orientation, and the clock
+buffer of each spare flop.
 
 Power
 -----

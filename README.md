@@ -8,72 +8,85 @@ hardened once as the flat level `tulle_npe` on ASAP7 at 1.0 GHz with 19 SRAM mac
 
 ![routed layout](runs/tulle_npe_routed.png)
 
-Release 1.0 is signed off: `make signoff SIGNOFF_FLAGS=--release` on a clean clone of `bdc8a73` rebuilt every
-stage to GDS and views and ended SIGNOFF PASS with 31 checks passed, the record of `runs/signoff.csv` and the
-committed views among them ([release notes](doc/release_1.0.rst)). The project's own checks ran after it in the same
-target; all passed but `check-utilization`, which reads 50.99% against its window of 51% to 52% and stands in
-`signoff/pending`. Every timing and power figure rests on the typical-only SRAM views and is an estimate.
+Release 1.1 passed the sign-off command with the release bars: `make signoff SIGNOFF_FLAGS=--release` on a clean
+clone of `95fa885` rebuilt every stage to GDS and views and ended SIGNOFF PASS with 31 checks passed, the record of
+`runs/signoff.csv` (27 of 27) and the committed views among them ([release notes](doc/release_1.1.rst)). The
+project's own checks ran after it in the same target, and all passed except `decap-figures`, which stopped because
+the run's environment did not set `PDK_ROOT` (the kit's SPICE netlists), and `wake-droop`, which reads its output, so
+the target exited with an error. Both passed when run again with `PDK_ROOT` set on the same build, and `make signoff`
+now stops at its start when `PDK_ROOT` holds no kit (`8a5f91b`). Release 1.1 lays out the RTL, constraints and
+testbench of release 1.0 again in an outline at the starting utilization, with spare cells for metal-only changes
+and supply straps centred for mirrored placement. Beyond `95fa885`, main holds that start check, documents and run
+records. Release 1.0 (`bdc8a73`, [release notes](doc/release_1.0.rst)) stays buildable from its commit. Every timing
+and power figure rests on the typical-only SRAM views and is an estimate.
 
 ## RTL freeze
 
 The RTL was frozen at `f70a043`. Since then one change was made for a reason from the design review: the
 configuration crossing loads its request fields only when the request toggles (case L3 of
-[doc/design_review.rst](doc/design_review.rst), `21bd11b`), which adds a 15-bit address-phase register. The outline
-stays 213.280 um by 142.560 um (30,405.2 um2, the die-area limit of at most 30,406 um2), derived in the
-specification's floorplan section from the 8,045.5 um2 of the scan-inserted netlist at the freeze.
+[doc/design_review.rst](doc/design_review.rst), `21bd11b`), which adds a 15-bit address-phase register. Release 1.1
+changed no RTL. Its outline, 212.512 um by 142.020 um (30,181.0 um2, under the die-area limit of at most 30,406
+um2), is derived in the specification's floorplan section from the 8,017.6 um2 of the scan-inserted netlist and the
+43.4 um2 of spare cells.
 
 ## Targets and measured results
 
-Figures come from the release run on a clean clone of `bdc8a73` and its own checks. Run A of
-[runs/closure.rst](runs/closure.rst), on a byte-equal layout built earlier from the same inputs, gave the same
-figures. Every timing and power figure rests on the typical-only SRAM views and is an estimate.
+Figures come from the release run on a clean clone of `95fa885` and its own checks, the decap figures from the
+rerun of `decap-figures` on that build. The record run of
+[runs/closure_1_1.rst](runs/closure_1_1.rst), on a layout built from the same inputs, gave the same figures. Every
+timing and power figure rests on the typical-only SRAM views and is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS, func mode | 1.0 GHz, WNS >= 0 | +60.6 ps | release, `bdc8a73` |
-| hold at FF, both modes | WNS >= 0 | +11.0 ps (removal at `hresetn` +17.7 ps) | release, `bdc8a73` |
-| shift mode, setup at SS | WNS >= 0 | +617.0 ps | release, `bdc8a73` |
-| `clk` insertion at SS | under 350 ps | 273 ps, 9.3 ps of port-register skew | release, `bdc8a73` |
-| die area | at most 30,406 um2 | 30,405.2 um2 | release goals, `bdc8a73` |
-| starting utilization | 52% | 50.99%, under the check's window of 51% to 52% (listed miss; 51.2% at the freeze) | `make check-utilization`, `bdc8a73` |
-| placed cells | about 50,000 | 51,906 synthesized, 60,744 placed and routed (without fill and taps), at `TERMS` = 2 | release, `bdc8a73` |
-| SLVT share of instances | at most 25% | 2.40% of 60,744 routed cells | `make check-slvt`, `bdc8a73` |
-| sustained rate | at most 520 cycles a page | 514 (workload), 513 (4,096 rows), 514 (2,049 rows) | bench in the release, `bdc8a73` |
-| static IR drop | 2% per rail | 1.28% VDD, 1.43% VSS | release, `bdc8a73` |
-| idle standard-cell power | at most 15% of full load | 0.7% (0.240 of 33.305 mW), routed netlist with extracted parasitics and RTL activity (estimate); decap leakage 0.30 uW from SPICE | `make idle-power`, `bdc8a73` |
-| full-load power | none | 163.4 mW, macros included | release, `bdc8a73` |
-| clock trunks on M5 and above | zero violations | 0 (39 trunk nets) | `make check-rules`, `bdc8a73` |
-| padding on cells with five or more signal pins | zero violations | 0 (31,305 cells, two free sites between padded neighbours) | `make check-rules`, `bdc8a73` |
-| reserved M7 tracks | zero violations | 0 in both orientations, and open in the abstract | `make check-rules`, `make check-abstract`, `bdc8a73` |
-| scan shift through the sixteen chains | every chain passes | 16 of 16 on the routed netlist (15 chains of 685 flops, 1 of 99) | `make scan-sim`, `bdc8a73` |
-| no control output unknown after reset | four-state simulation | pass (14 unknowns on the spoiled copy of `make sim-x-fails`) | `make sim-x`, `bdc8a73` |
-| coverage | 90% of lines and branches | 99.68% lines, 99.08% branches | release, `bdc8a73` |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30) and 100% (20 of 20) | release, `bdc8a73` |
+| core clock, setup at SS, func mode | 1.0 GHz, WNS >= 0 | +56.4 ps | release 1.1, `95fa885` |
+| hold at FF, both modes | WNS >= 0 | +14.1 ps (removal at `hresetn` +16.7 ps) | release 1.1, `95fa885` |
+| shift mode, setup at SS | WNS >= 0 | +676.9 ps | release 1.1, `95fa885` |
+| `clk` insertion at SS | under 350 ps | 267 ps mean over all registers; port registers within 7.2 ps of their mean of 269 ps | hand-off SDC and sign-off clocks, release 1.1, `95fa885` |
+| die area | at most 30,406 um2 | 30,181.0 um2 (212.512 x 142.020 um) | release goals, `95fa885` |
+| starting utilization | 52% | 52.00% with the spare cells (window of the check 51% to 52%) | `make check-utilization`, `95fa885` |
+| placed cells | about 50,000 | 51,906 synthesized, 60,159 placed and routed (without fill and taps; 408 of them spares), at `TERMS` = 2 | release 1.1, `95fa885` |
+| SLVT share of instances | at most 25% | 2.32% of 60,159 routed cells | `make check-slvt`, `95fa885` |
+| sustained rate | at most 520 cycles a page | 514 (workload), 513 (4,096 rows), 514 (2,049 rows) | bench in the release, `95fa885` |
+| static IR drop | 2% per rail | 1.25% VDD, 1.42% VSS | release 1.1, `95fa885` |
+| idle standard-cell power | at most 15% of full load | 0.7% (0.231 of 33.458 mW), routed netlist with extracted parasitics and RTL activity (estimate); decap leakage 0.28 uW from SPICE | `make idle-power`, `95fa885` |
+| full-load power | none | 163.6 mW, macros included | release 1.1, `95fa885` |
+| clock trunks on M5 and above | zero violations | 0 (37 trunk nets) | `make check-rules`, `95fa885` |
+| padding on cells with five or more signal pins | zero violations | 0 (31,446 cells, two free sites between padded neighbours) | `make check-rules`, `95fa885` |
+| reserved M7 tracks | zero violations | 0 in both orientations, and open in the abstract | `make check-rules`, `make check-abstract`, `95fa885` |
+| scan shift through the sixteen chains | every chain passes | 16 of 16 on the routed netlist (15 chains of 686 or 687 flops, 1 of 99) | `make scan-sim`, `95fa885` |
+| no control output unknown after reset | four-state simulation | pass (14 unknowns on the spoiled copy of `make sim-x-fails`) | `make sim-x`, `95fa885` |
+| coverage | 90% of lines and branches | 99.68% lines, 99.08% branches | release 1.1, `95fa885` |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30) and 100% (20 of 20) | release 1.1, `95fa885` |
 
-Flat timing across a hierarchy does not apply: the block is one flat level.
+Flat timing across a hierarchy does not apply: the block is one flat level. The functional and shift timing views
+read port slack within 0.8 ps of the flat block (`make check-views-timing`, release 1.1 run). The mutant figure depends on whether
+the sign-off command's own proof of mutant 21 finishes in its time: a release run of release 1.0's inputs on
+`1e81658` settled 21 as equivalent and read 29 of 30, where the runs above read 28 of 30.
 
 ## Open items and known weaknesses
 
 - Mutants 21 and 28 survive the bench. 21 removes the `released` term of the reset stretch's `ending`, which the
-  count already excludes once released; `make formal` proves it equivalent for both instances, where the sign-off
-  command's own proof ran out of time. 28 removes the clear of the request synchronizer while the other side is in
-  reset; it shows only when that synchronizer resolves six core cycles late, which the sign-off bench cannot force.
-  `make sim-crossing` forces that delay and catches it (`sim-crossing-fails`).
-- The shift-mode timing views keep functional arcs that case analysis removes in the flat block, so they read up to
-  194 ps of setup and 110 ps of hold tighter than the block (`make check-views-timing`). They are safe for the chip
-  but cost it margin. The functional views agree with the block within 0.8 ps.
+  count already excludes once released; `make formal` proves it equivalent for both instances, and the sign-off
+  command's own proof settles it only when it finishes in its time. 28 removes the clear of the request synchronizer
+  while the other side is in reset; it shows only when that synchronizer resolves six core cycles late, which the
+  sign-off bench cannot force. `make sim-crossing` forces that delay and catches it (`sim-crossing-fails`).
+- The wake step of the root gate is estimated only to first order (`make wake-droop`): the rail capacitance with
+  the decaps carries it for about 0.2 ns before the droop reaches 10% of the supply, so the chip's grid and package
+  must respond within that time. No dynamic drop was computed.
 - The idle-power check takes its activity from the RTL simulation of the workload, mapped onto the routed netlist
   with extracted parasitics, so its figure is an estimate. The kit has no Liberty view of the decap cells; their
-  leakage (0.30 uW at TT) comes from SPICE runs of the kit's cell netlists (`make decap-figures`).
+  leakage comes from SPICE runs of the kit's cell netlists (`make decap-figures`).
 - `fakeram_256x64` and `fakeram_32x46` have no layout in the kit. DRC and LVS take them as black boxes with their LEF
   pins.
 - The trunk's non-default rule doubles the spacing only, because the kit's width tables allow no doubled width on M5
   to M7.
 - The reserved M7 tracks are shown legal for a chip wire against the abstract by a design-rule check of wires drawn
   on them; a chip router was not seen to use them unprompted.
-- CI took 23 minutes 29 seconds on a clean clone of `68fbf52` with an empty home folder (`ci: 6 passed, 0
+- The spare flops are exercised only by the scan shift and the netlist runs of the sign-off bench; no metal-only
+  change was tried on them.
+- CI took 22 minutes 3 seconds on a clean clone of `95fa885` with an empty home folder (`ci: 6 passed, 0
   failed`), while the release run shared the machine; 20 minutes is the aim. Most of it is the bench, coverage and
-  mutant builds (975 s) and the early sign-off (342 s).
+  mutant builds (987 s) and the early sign-off (250 s).
 
 ## Layout of the repository
 
@@ -95,7 +108,8 @@ Flat timing across a hierarchy does not apply: the block is one flat level.
 
 The installed tools the project needs are the four team tools listed in [tools/README.rst](tools/README.rst),
 OpenROAD and OpenSTA, Verilator, KLayout, SymbiYosys, ngspice and the sign-off command `signoff`, which judges the
-block. `make` runs the flow from synthesis through detailed placement, with the timing report, the floorplan check
+block. `FLOW_HOME` must point at the flow's platforms (the ASAP7 views), and `make signoff` also needs `PDK_ROOT` with
+the ASAP7 kit's SPICE netlists and models, which `decap-figures` reads. `make` runs the flow from synthesis through detailed placement, with the timing report, the floorplan check
 and the picture; the build folder is `build/`. `make views` continues through the clock tree, routing, fill, the ECO
 stage and the GDS merge to the hand-off views in `build/flow/views`, and `make update-views` copies the abstract and
 the functional Liberty views into `views/`. `make runs-pictures` scales the placed and routed pictures for `runs/`
@@ -109,8 +123,13 @@ the placed DEF, and the floorplan check with its run on a spoiled copy. It ends 
 failed`. `make signoff` rebuilds every stage from a clean build folder to GDS and views, runs the whole sign-off
 command, and then the project's own checks on the routed block: `check-rules`, `check-utilization`, `check-slvt`,
 `idle-power`, `sim-x`, `scan-sim`, `check-abstract`, `check-views-sdc`, `check-views-timing`, `timing-classes`,
-`decap-figures` and `handoff-reports`. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
-`SIGNOFF_FLAGS=--release` applies the release bars. `make formal`, `make sim-crossing`, `make reducer-unit` and
-`make aligner-unit` run outside CI. Each own check has a `-fails` target (`make scan-sim SCAN_SPOIL=1` for the scan
-shift) in which it must fail on a spoiled copy, and the sign-off faults in `signoff/tulle_npe.toml` plant the
-design review's hazards and damaged layouts for the bench and the rule and abstract checks to catch.
+`timing-correlation`, `decap-figures` and `handoff-reports`, and after them `wake-droop`, which reads their
+reports. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars.
+`make formal`, `make sim-crossing`, `make reducer-unit` and `make aligner-unit` run outside CI. The targets
+`check-fails`, `check-rules-fails`, `check-utilization-fails`, `check-slvt-fails`, `idle-power-fails`,
+`sim-x-fails`, `check-abstract-fails`, `spare-report-fails`, `formal-fails`, `reducer-unit-fails`,
+`sim-crossing-fails` and `make scan-sim SCAN_SPOIL=1` run a check on a spoiled copy, where it must fail.
+`timing-correlation` and `wake-droop` were shown by hand to fail on a missing or cut-short input, and
+`check-views-sdc` failed on the stale shift SDC of the record run in [runs/closure_1_1.rst](runs/closure_1_1.rst).
+`check-views-timing`, `timing-classes` and `decap-figures` have no failing run of their own. The sign-off faults in `signoff/tulle_npe.toml` plant the design review's hazards and
+damaged layouts for the bench and the rule and abstract checks to catch.
