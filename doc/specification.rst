@@ -320,9 +320,9 @@ than 0.048 um above the north row lies inside its halo.
 The outline is the smallest within 0.5% of 3:2 at which the standard-cell area of the scan-inserted netlist, with
 its spare cells, is at most 52% of the core area less the macros and their halos. The netlist has 8,017.6 um2 of
 standard cells once its flops are counted as scan flops, and the 24 spare groups add 43.4 um2, so 8,061.0 um2 at 52%
-need 15,502 um2 of free core. The smallest outline that meets this is 830 groups by 510 rows, which leaves 15,501.9
-um2 of free core (52.00%) and has an area of 212.512 x 142.020 = 30,181.0 um2, under the die-area limit of the block
-(at most 30,406 um2). The floorplan report ``outline_candidates.rpt`` lists the outlines around it, and
+need at least 15,501.9 um2 of free core. The smallest outline that meets this is 830 groups by 510 rows, which leaves
+just that (52.00%) and has an area of 212.512 x 142.020 = 30,181.0 um2, under the die-area limit of the block (at
+most 30,406 um2). The floorplan report ``outline_candidates.rpt`` lists the outlines around it, and
 ``runs/outline.rst`` gives them.
 
 The sixteen ``fakeram_256x64`` macros stand upright in a north row along the top of the core and a south row along
