@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 of ``tulle_npe`` is the routed block built from commit ``95fa885``. It keeps the RTL, the constraints
+Release 1.1 of ``tulle_npe`` is the routed block built from commit ``a514931``. It keeps the RTL, the constraints
 and the testbench of release 1.0 and lays the block out again in an outline at the starting utilization, with spare
 cells for later metal-only changes and vertical supply straps that keep their places in a mirrored copy. The release
 run was ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8 THREADS=8`` on a clean clone of that commit, with an
@@ -16,25 +16,20 @@ The sign-off command's last line was::
     SIGNOFF PASS tulle_npe: 31 passed; not applicable: frozen, antenna, levels
 
 with record 27 of 27, rebuilt 4 of 4 (the committed LEF and three functional Liberty views), faults 8 of 8 and goals
-2 of 2 (die area 30,181 of at most 30,406 um2). Every figure of the record and the DEF were equal to those of the
-record run on ``883f01e`` (:doc:`../runs/closure_1_1`).
+2 of 2 (die area 30,181 of at most 30,406 um2). The project's own checks then ran on the routed block in the same
+target and all passed, so the target exited 0. The three manufacturability rules gave no violation, the
+utilization read 52.00% (window 51% to 52%), the abstract passed its eight items with every reserved M7 track open
+and every supply strap in place in R0 and MY, the hand-off SDC read back with the project SDC's slack in both modes,
+the functional and shift timing views agreed with the flat block within 0.8 ps, and the SLVT share (2.32%), the
+four-state run, the scan shift through all sixteen chains, the idle power (0.7% of full load), the timing classes
+and their correlation with sign-off, the decap figures, the wake-droop estimate and the hand-off reports with the
+spare report passed.
 
-The project's own checks then ran on the routed block in the same target. The three manufacturability rules gave
-no violation, the utilization read 52.00% (window 51% to 52%), the abstract passed its eight items with every
-reserved M7 track open and every supply strap in place in R0 and MY, the hand-off SDC read back with the project
-SDC's slack in both modes, the functional and shift timing views agreed with the flat block within 0.8 ps, and the
-SLVT share (2.32%), the four-state run, the scan shift through all sixteen chains, the idle power (0.7% of full
-load), the timing classes and their correlation with sign-off, and the hand-off reports with the spare report
-passed. ``decap-figures`` failed::
-
-    decap_figures: PDK_ROOT is not set
-
-because the run's environment, cleared but for the flow's own variables, did not set the kit's folder, which holds
-the SPICE netlists and models it reads. ``wake-droop``, which reads its output, failed after it, and the target
-exited with an error. Both were run again on the same build with ``PDK_ROOT`` set and passed (35,607 decaps,
-82.6 pF at TT, and the droop given below). The target now stops at its start when ``PDK_ROOT`` holds no kit
-(``8a5f91b``), so this can no longer surface after the whole run. The release run's target therefore did not exit 0,
-although every check passed on the release build.
+An earlier release run on ``95fa885``, with the same build inputs, gave the same sign-off verdict and figures and a
+byte-equal DEF, but its environment did not set ``PDK_ROOT``, so ``decap-figures`` stopped
+(``decap_figures: PDK_ROOT is not set``) and ``wake-droop`` after it, and the target exited with an error. Both passed
+when run again on that build with ``PDK_ROOT`` set. The target now stops at its start when ``PDK_ROOT`` holds no kit
+(``8a5f91b``), and ``a514931`` adds only that check and documents to ``95fa885``.
 
 Differences from release 1.0
 ----------------------------

@@ -113,8 +113,8 @@ check already read the flat block the new way. A build of the new step on the sa
 Coverage (99.68% of lines, 99.08% of branches), the sustained rate (514 cycles a page) and the RTL figures did not
 move, since the RTL and the bench are those of release 1.0.
 
-The release run on a clean clone of ``95fa885`` (:doc:`../doc/release_1.1`) rebuilt a byte-equal DEF and compared
-the record, 27 of 27 figures.
+The release runs on clean clones of ``95fa885`` and ``a514931`` (:doc:`../doc/release_1.1`) rebuilt a byte-equal
+DEF and compared the record, 27 of 27 figures.
 
 Flow timing against sign-off
 ----------------------------

@@ -140,10 +140,20 @@ routed as the stage says. ``signoff.csv`` holds the main figures of the last who
      - 2 gcell edges one track over after global route
      - 0
      - 8,732
-   * - :doc:`../doc/release_1.1`
+   * - first release run of 1.1
      - ``95fa885``, clean clone
      - GDS, views, whole sign-off with the release bars, SIGNOFF PASS; own checks passed but ``decap-figures`` and
        ``wake-droop``, which stopped on the unset ``PDK_ROOT`` and passed when run again on the same build
+     - 60,159
+     - +56.4 (sign-off)
+     - 0
+     - +14.1 (sign-off)
+     - 2 gcell edges one track over after global route
+     - 0
+     - 8,732
+   * - :doc:`../doc/release_1.1`
+     - ``a514931``, clean clone
+     - GDS, views, whole sign-off with the release bars, SIGNOFF PASS, every own check passed, exit 0
      - 60,159
      - +56.4 (sign-off)
      - 0

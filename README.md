@@ -8,17 +8,16 @@ hardened once as the flat level `tulle_npe` on ASAP7 at 1.0 GHz with 19 SRAM mac
 
 ![routed layout](runs/tulle_npe_routed.png)
 
-Release 1.1 passed the sign-off command with the release bars: `make signoff SIGNOFF_FLAGS=--release` on a clean
-clone of `95fa885` rebuilt every stage to GDS and views and ended SIGNOFF PASS with 31 checks passed, the record of
-`runs/signoff.csv` (27 of 27) and the committed views among them ([release notes](doc/release_1.1.rst)). The
-project's own checks ran after it in the same target, and all passed except `decap-figures`, which stopped because
-the run's environment did not set `PDK_ROOT` (the kit's SPICE netlists), and `wake-droop`, which reads its output, so
-the target exited with an error. Both passed when run again with `PDK_ROOT` set on the same build, and `make signoff`
-now stops at its start when `PDK_ROOT` holds no kit (`8a5f91b`). Release 1.1 lays out the RTL, constraints and
-testbench of release 1.0 again in an outline at the starting utilization, with spare cells for metal-only changes
-and supply straps centred for mirrored placement. Beyond `95fa885`, main holds that start check, documents and run
-records. Release 1.0 (`bdc8a73`, [release notes](doc/release_1.0.rst)) stays buildable from its commit. Every timing
-and power figure rests on the typical-only SRAM views and is an estimate.
+Release 1.1 is signed off: `make signoff SIGNOFF_FLAGS=--release` on a clean clone of `a514931` rebuilt every
+stage to GDS and views and ended SIGNOFF PASS with 31 checks passed, the record of `runs/signoff.csv` (27 of 27) and
+the committed views among them, and every project check in the same target passed, so the target exited 0
+([release notes](doc/release_1.1.rst)). An earlier release run on `95fa885`, with the same build inputs, gave the
+same sign-off figures but stopped in `decap-figures`, because its environment did not set `PDK_ROOT`; `make
+signoff` now stops at its start in that case (`8a5f91b`). Release 1.1 lays out the RTL, constraints and testbench
+of release 1.0 again in an outline at the starting utilization, with spare cells for metal-only changes and supply
+straps centred for mirrored placement. Beyond `a514931`, main holds only documents and run records. Release 1.0
+(`bdc8a73`, [release notes](doc/release_1.0.rst)) stays buildable from its commit. Every timing and power figure
+rests on the typical-only SRAM views and is an estimate.
 
 ## RTL freeze
 
@@ -31,32 +30,32 @@ um2), is derived in the specification's floorplan section from the 8,017.6 um2 o
 
 ## Targets and measured results
 
-Figures come from the release run on a clean clone of `95fa885` and its own checks, the decap figures from the
-rerun of `decap-figures` on that build. The record run of
-[runs/closure_1_1.rst](runs/closure_1_1.rst), on a layout built from the same inputs, gave the same figures. Every
+Figures come from the release run on a clean clone of `a514931` and its own checks. The release run on `95fa885`
+and the record run of
+[runs/closure_1_1.rst](runs/closure_1_1.rst), on layouts built from the same inputs, gave the same figures. Every
 timing and power figure rests on the typical-only SRAM views and is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS, func mode | 1.0 GHz, WNS >= 0 | +56.4 ps | release 1.1, `95fa885` |
-| hold at FF, both modes | WNS >= 0 | +14.1 ps (removal at `hresetn` +16.7 ps) | release 1.1, `95fa885` |
-| shift mode, setup at SS | WNS >= 0 | +676.9 ps | release 1.1, `95fa885` |
-| `clk` insertion at SS | under 350 ps | 267 ps mean over all registers; port registers within 7.2 ps of their mean of 269 ps | hand-off SDC and sign-off clocks, release 1.1, `95fa885` |
-| die area | at most 30,406 um2 | 30,181.0 um2 (212.512 x 142.020 um) | release goals, `95fa885` |
-| starting utilization | 52% | 52.00% with the spare cells (window of the check 51% to 52%) | `make check-utilization`, `95fa885` |
-| placed cells | about 50,000 | 51,906 synthesized, 60,159 placed and routed (without fill and taps; 408 of them spares), at `TERMS` = 2 | release 1.1, `95fa885` |
-| SLVT share of instances | at most 25% | 2.32% of 60,159 routed cells | `make check-slvt`, `95fa885` |
-| sustained rate | at most 520 cycles a page | 514 (workload), 513 (4,096 rows), 514 (2,049 rows) | bench in the release, `95fa885` |
-| static IR drop | 2% per rail | 1.25% VDD, 1.42% VSS | release 1.1, `95fa885` |
-| idle standard-cell power | at most 15% of full load | 0.7% (0.231 of 33.458 mW), routed netlist with extracted parasitics and RTL activity (estimate); decap leakage 0.28 uW from SPICE | `make idle-power`, `95fa885` |
-| full-load power | none | 163.6 mW, macros included | release 1.1, `95fa885` |
-| clock trunks on M5 and above | zero violations | 0 (37 trunk nets) | `make check-rules`, `95fa885` |
-| padding on cells with five or more signal pins | zero violations | 0 (31,446 cells, two free sites between padded neighbours) | `make check-rules`, `95fa885` |
-| reserved M7 tracks | zero violations | 0 in both orientations, and open in the abstract | `make check-rules`, `make check-abstract`, `95fa885` |
-| scan shift through the sixteen chains | every chain passes | 16 of 16 on the routed netlist (15 chains of 686 or 687 flops, 1 of 99) | `make scan-sim`, `95fa885` |
-| no control output unknown after reset | four-state simulation | pass (14 unknowns on the spoiled copy of `make sim-x-fails`) | `make sim-x`, `95fa885` |
-| coverage | 90% of lines and branches | 99.68% lines, 99.08% branches | release 1.1, `95fa885` |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30) and 100% (20 of 20) | release 1.1, `95fa885` |
+| core clock, setup at SS, func mode | 1.0 GHz, WNS >= 0 | +56.4 ps | release 1.1, `a514931` |
+| hold at FF, both modes | WNS >= 0 | +14.1 ps (removal at `hresetn` +16.7 ps) | release 1.1, `a514931` |
+| shift mode, setup at SS | WNS >= 0 | +676.9 ps | release 1.1, `a514931` |
+| `clk` insertion at SS | under 350 ps | 267 ps mean over all registers; port registers within 7.2 ps of their mean of 269 ps | hand-off SDC and sign-off clocks, release 1.1, `a514931` |
+| die area | at most 30,406 um2 | 30,181.0 um2 (212.512 x 142.020 um) | release goals, `a514931` |
+| starting utilization | 52% | 52.00% with the spare cells (window of the check 51% to 52%) | `make check-utilization`, `a514931` |
+| placed cells | about 50,000 | 51,906 synthesized, 60,159 placed and routed (without fill and taps; 408 of them spares), at `TERMS` = 2 | release 1.1, `a514931` |
+| SLVT share of instances | at most 25% | 2.32% of 60,159 routed cells | `make check-slvt`, `a514931` |
+| sustained rate | at most 520 cycles a page | 514 (workload), 513 (4,096 rows), 514 (2,049 rows) | bench in the release, `a514931` |
+| static IR drop | 2% per rail | 1.25% VDD, 1.42% VSS | release 1.1, `a514931` |
+| idle standard-cell power | at most 15% of full load | 0.7% (0.231 of 33.458 mW), routed netlist with extracted parasitics and RTL activity (estimate); decap leakage 0.28 uW from SPICE | `make idle-power`, `a514931` |
+| full-load power | none | 163.6 mW, macros included | release 1.1, `a514931` |
+| clock trunks on M5 and above | zero violations | 0 (37 trunk nets) | `make check-rules`, `a514931` |
+| padding on cells with five or more signal pins | zero violations | 0 (31,446 cells, two free sites between padded neighbours) | `make check-rules`, `a514931` |
+| reserved M7 tracks | zero violations | 0 in both orientations, and open in the abstract | `make check-rules`, `make check-abstract`, `a514931` |
+| scan shift through the sixteen chains | every chain passes | 16 of 16 on the routed netlist (15 chains of 686 or 687 flops, 1 of 99) | `make scan-sim`, `a514931` |
+| no control output unknown after reset | four-state simulation | pass (14 unknowns on the spoiled copy of `make sim-x-fails`) | `make sim-x`, `a514931` |
+| coverage | 90% of lines and branches | 99.68% lines, 99.08% branches | release 1.1, `a514931` |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30) and 100% (20 of 20) | release 1.1, `a514931` |
 
 Flat timing across a hierarchy does not apply: the block is one flat level. The functional and shift timing views
 read port slack within 0.8 ps of the flat block (`make check-views-timing`, release 1.1 run). The mutant figure depends on whether
