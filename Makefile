@@ -4,6 +4,7 @@ include scripts/checks.mk
 include flow/backend.mk
 include tests/formal.mk
 include tb/tests.mk
+include eco/eco.mk
 
 .PHONY: all synth floorplan global_place place timing check check-fails picture runs-pictures clean-flow bench sim-x sim-x-fails equiv scan-sim ci tools-present
 .DELETE_ON_ERROR:
