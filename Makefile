@@ -167,3 +167,24 @@ tools-present:
 	@for command in $(TOOL_COMMANDS); do \
 	  command -v $$command > /dev/null || { echo "$$command is not installed"; exit 1; }; \
 	done
+
+# the routed and filled layout of release 1.1, rebuilt at the release run's thread count, since placement depends on
+# it, and held to the hashes of the released DEF and GDS
+BASE_THREADS := 8
+BASE_STAGES := floorplan pdn taps spares scan_swap global_place scan_stitch detail_place cts global_route detail_route \
+  fill eco
+BASE_TARGETS := $(SYNTH_NETLIST) $(foreach stage,$(BASE_STAGES),$(BUILD)/$(stage).odb) $(FINAL_FILES)
+$(BASE_TARGETS): override THREADS := $(BASE_THREADS)
+
+BASE_HASHES := eco/base.sha256
+.PHONY: base base-check-fails
+base: $(BUILD)/base.checked
+$(BUILD)/base.checked: $(BUILD)/final.def $(BUILD)/final.gds $(BASE_HASHES) scripts/base_hash.py
+	python3 scripts/base_hash.py check $(BUILD)/final.def $(BUILD)/final.gds < $(BASE_HASHES)
+	touch $@
+
+# the same check against a hash with one digit changed
+base-check-fails: $(BUILD)/final.def $(BUILD)/final.gds scripts/base_hash.py
+	@if sed -E '/^[0-9a-f]/s/^./x/' $(BASE_HASHES) | python3 scripts/base_hash.py check $(BUILD)/final.def $(BUILD)/final.gds; \
+	then echo "base-check-fails: a changed hash passed"; exit 1; fi
+	@echo "base-check-fails: the check fails on a changed hash, as it must"
