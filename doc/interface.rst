@@ -215,6 +215,15 @@ set only when it opens, so elements that a malformed stream adds to a null or em
 **Encoding.** A row whose depth-1 list is null gives ``0xFFFF``. Otherwise any and all give 0 or 1, and count gives
 the count.
 
+**Count limit** (revision 2 and later). A saturated count of ``0xFFFE`` can stand for 65,534 or more true elements,
+so a count column's row whose depth-1 count reaches ``0xFFFE`` sets the sticky bit ``COUNT_LIMIT`` in ``ERRORS``.
+The beat that brings the count to ``0xFFFE`` sets it, whether by its true values alone or with the one that a
+closing depth-2 list adds, and the bit is set at the latest on the edge on which that row's result enters the result
+FIFO. It is set only while the row's depth-1 list is open, neither null nor empty. A row that ends at ``0xFFFD``, a
+row whose depth-1 list is null or empty, and any row of an any or all column never set it, whatever their number of
+elements. Like every sticky bit it stays set until a write of 1 to it or a core reset, and a write that clears it in
+the cycle of a new set leaves it set.
+
 The following example has D = 2, ``PRESENT_1`` = 1, ``ELEMENT_1`` = 2, ``PRESENT_2`` = 3, ``ELEMENT_2`` = 4,
 ``MAX_DEF`` = 5, any at depth 2 and all at depth 1, and the term x = 5. The row ``[[5, 1, 1], [5]]`` has the levels
 (0,5) (2,5) (2,5) (1,5). Its inner lists give true and true, so the row gives 1. This holds wherever a beat boundary
@@ -282,6 +291,9 @@ context.
 A level with a repetition level above 0 that starts a column chunk is taken as starting a row, as step 1 above
 says, and sets no bit.
 
+From revision 2 on, ``ERRORS`` also holds ``COUNT_LIMIT``, which marks a count that reached its limit (see
+`Row results`_), not a malformed stream.
+
 Registers
 ---------
 
@@ -301,8 +313,8 @@ the core clock domain and back, so it takes several wait states; their number is
    * - ``0x000``
      - ``ID``
      - RO
-     - ``0x4E504501``
-     -
+     - ``0x4E504502``
+     - [7:0] revision: 2 in release 1.2, which has ``COUNT_LIMIT``, and 1 in releases 1.0 and 1.1
    * - ``0x004``
      - ``CAPABILITY``
      - RO
@@ -318,7 +330,7 @@ the core clock domain and back, so it takes several wait states; their number is
      - RW1C
      - 0
      - [0] ``VALUE_UNDERRUN``, [1] ``VALUE_OVERRUN``, [2] ``LEVEL_RANGE``, [3] ``COLUMN_CHANGE``,
-       [4] ``PAGE_OVERFLOW``
+       [4] ``PAGE_OVERFLOW``, [5] ``COUNT_LIMIT`` (revision 2 and later)
    * - ``0x010``
      - ``TABLE_COMMAND``
      - RW
