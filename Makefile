@@ -95,9 +95,9 @@ bench:
 
 # no control output unknown after reset, in four states
 XCHECK_DIR := build/sim-x
-sim-x: $(RTL_FILES) tb/npe_xcheck_tb.sv
+sim-x: $(RTL_FILES) $(TB_DIR)/npe_xcheck_tb.sv
 	@mkdir -p $(XCHECK_DIR)
-	@printf '%s\n' $(RTL_FILES) $(wildcard tb/models/*.v) tb/npe_xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	@printf '%s\n' $(RTL_FILES) $(wildcard $(TB_DIR)/models/*.v) $(TB_DIR)/npe_xcheck_tb.sv > $(XCHECK_DIR)/files.f
 	@if $(call run_four_state,$(XCHECK_DIR)/files.f,npe_xcheck_tb,$(XCHECK_DIR)/sim.log) \
 	    && grep -qx 'XCHECK PASS' $(XCHECK_DIR)/sim.log; then \
 	  echo "sim-x: PASS"; \
@@ -109,12 +109,12 @@ sim-x: $(RTL_FILES) tb/npe_xcheck_tb.sv
 
 # the same check on a copy of the RTL whose result-valid register has lost its reset
 XSPOIL_DIR := build/sim-x-spoiled
-sim-x-fails: $(RTL_FILES) tb/npe_xcheck_tb.sv
+sim-x-fails: $(RTL_FILES) $(TB_DIR)/npe_xcheck_tb.sv
 	@rm -rf $(XSPOIL_DIR) && mkdir -p $(XSPOIL_DIR)
 	@sed 's/^      res_valid_q <= 1.b0;$$/      res_valid_q <= res_valid_q;/' rtl/npe_result_drain.sv > $(XSPOIL_DIR)/npe_result_drain.sv
 	@! cmp -s rtl/npe_result_drain.sv $(XSPOIL_DIR)/npe_result_drain.sv || { echo "sim-x-fails: the spoil found nothing"; exit 1; }
 	@printf '%s\n' $(filter-out rtl/npe_result_drain.sv,$(RTL_FILES)) $(XSPOIL_DIR)/npe_result_drain.sv \
-	  $(wildcard tb/models/*.v) tb/npe_xcheck_tb.sv > $(XSPOIL_DIR)/files.f
+	  $(wildcard $(TB_DIR)/models/*.v) $(TB_DIR)/npe_xcheck_tb.sv > $(XSPOIL_DIR)/files.f
 	@$(call run_four_state,$(XSPOIL_DIR)/files.f,npe_xcheck_tb,$(XSPOIL_DIR)/sim.log) || true
 	@grep '^XCHECK' $(XSPOIL_DIR)/sim.log || { echo "sim-x-fails: no verdict, see $(XSPOIL_DIR)/sim.log"; exit 1; }
 	@if grep -qx 'XCHECK PASS' $(XSPOIL_DIR)/sim.log; then echo "sim-x-fails: the check passed a spoiled RTL"; exit 1; fi
@@ -135,7 +135,8 @@ scan-sim: $(BUILD)/$(SCAN_STAGE).v scripts/scan_shift.py
 	$(call run_netlist_sim,$(SCAN_DIR)/files.f,scan_shift_tb,$(SCAN_DIR)/sim.log) || true
 	python3 scripts/scan_shift.py judge $(SCAN_DIR)/sim.log
 
-# CI: each step is recorded and the run goes on, so that one closing line gives the count
+# CI: each step is recorded and the run goes on, so that one closing line gives the count; the function checks judge
+# the patched copy of release 1.2, and the flow through placement the frozen design
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # the flow keeps the thread count of the recorded runs, since placement depends on it
 CI_THREADS := 8
@@ -154,10 +155,12 @@ ci:
 	    echo "FAIL $$name ($$(( $$(date +%s) - start )) s, see $(CI_LOG)/$$name.log)"; failed=$$((failed + 1)); \
 	  fi; \
 	}; \
+	step eco-source $(MAKE) --no-print-directory eco-synth THREADS=$(CI_THREADS); \
 	step function scripts/signoff_verdict.sh build/signoff/ci-function $(CI_SIGNOFF_CORES) --only $(CI_FUNCTION_CHECKS); \
 	step flow $(MAKE) --no-print-directory place THREADS=$(CI_THREADS); \
 	step equiv $(MAKE) --no-print-directory equiv THREADS=$(CI_THREADS); \
-	step early scripts/signoff_verdict.sh build/signoff/ci-early $(CI_THREADS) --early $(BUILD)/detail_place.def; \
+	step early env SIGNOFF_CONFIG=$(BASE_SIGNOFF_CONFIG) scripts/signoff_verdict.sh build/signoff/ci-early $(CI_THREADS) \
+	  --early $(BUILD)/detail_place.def; \
 	step floorplan-check $(MAKE) --no-print-directory check CHECK_STAGE=detail_place THREADS=$(CI_THREADS); \
 	step floorplan-check-fails $(MAKE) --no-print-directory check-fails CHECK_STAGE=detail_place THREADS=$(CI_THREADS); \
 	echo "ci: $$passed passed, $$failed failed"; \

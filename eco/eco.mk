@@ -30,3 +30,38 @@ $(ECO_SYNTH_NETLIST): RTL_FILES = $(ECO_RTL_FILES)
 $(ECO_SYNTH_NETLIST): $(ECO_SOURCE)/design.json $(FUNC_SDC) tools/synth.tcl flow/settings.mk
 	$(call run_synthesis,$(ECO_BUILD)/synth)
 eco-synth: $(ECO_SYNTH_NETLIST)
+
+# sign-off judges the ECO layout; the configuration of release 1.1 stays for the base
+BASE_SIGNOFF_CONFIG := $(SIGNOFF_CONFIG)
+SIGNOFF_CONFIG := signoff/tulle_npe_eco1.toml
+
+# the change on the routed and filled base, which must first match the released hashes
+ECO_CHANGES := eco/count_limit.tsv
+.PHONY: eco-layout eco-final eco-views eco-checks
+$(ECO_BUILD)/eco.odb: $(BUILD)/base.checked $(BUILD)/final.odb $(BUILD)/final.def $(ECO_CHANGES) flow/eco_spares.tcl \
+  $(BACKEND_DEPS)
+	@mkdir -p $(ECO_BUILD)/reports
+	cp $(BUILD)/reports/scan_chains.rpt $(ECO_BUILD)/reports/
+	ECO_BASE=$(BUILD) ECO_CHANGES=$(ECO_CHANGES) ECO_OUT=$(ECO_BUILD) \
+	  $(call run_layout,flow/eco_spares.tcl,$(ECO_BUILD)/eco_spares.log)
+eco-layout: $(ECO_BUILD)/eco.odb
+
+# final files, views and own checks of the ECO layout come from the base flow's scripts, run on the ECO's folder,
+# which holds no earlier stage
+ECO_FINAL_FILES := $(addprefix $(ECO_BUILD)/final.,odb def v spef gds)
+$(ECO_FINAL_FILES) &: $(ECO_BUILD)/eco.odb flow/final.tcl flow/stream_gds.py $(BACKEND_DEPS)
+	BUILD=$(ECO_BUILD) $(call run_layout,flow/final.tcl,$(ECO_BUILD)/final.log)
+eco-final: $(ECO_FINAL_FILES)
+
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/eco.odb RTL_FILES="$(ECO_RTL_FILES)" \
+  TB_DIR=$(ECO_SOURCE)/tb UTILIZATION_STAGE=../scan_swap SIGNOFF_REPORT=build/signoff/$(TOP)_eco1/report.json
+eco-views: $(ECO_FINAL_FILES) $(ECO_SYNTH_NETLIST)
+	$(ECO_MAKE) views
+
+# the project's own checks on the ECO layout, all run, any failure failing the target
+eco-checks: $(ECO_FINAL_FILES) $(ECO_SYNTH_NETLIST)
+	status=0; \
+	$(ECO_MAKE) -k -j $(SIGNOFF_CHECK_JOBS) $(SIGNOFF_CHECKS) SCAN_STAGE=final POWER_STAGE=final \
+	  THREADS=$(SIGNOFF_CHECK_THREADS) || status=1; \
+	$(ECO_MAKE) -k $(SIGNOFF_LATE_CHECKS) || status=1; \
+	exit $$status

@@ -100,12 +100,14 @@ POWER_STAGE ?= $(if $(wildcard $(BUILD)/final.odb),final,detail_place)
 POWER_SPEF = $(if $(filter final,$(POWER_STAGE)),$(BUILD)/final.spef)
 POWER_DIR := $(CHECKS_DIR)/power
 POWER_BENCH := $(POWER_DIR)/obj/power_bench
-POWER_BENCH_FILES := tb/npe_model_pkg.sv tb/npe_stim_pkg.sv tb/tulle_npe_tb.sv tb/npe_power_tb.sv
+# the testbench folder, which the checks of release 1.2 take from the patched copy
+TB_DIR ?= tb
+POWER_BENCH_FILES := $(addprefix $(TB_DIR)/,npe_model_pkg.sv npe_stim_pkg.sv tulle_npe_tb.sv npe_power_tb.sv)
 
-$(POWER_BENCH): $(RTL_FILES) $(wildcard tb/models/*.v) $(POWER_BENCH_FILES)
+$(POWER_BENCH): $(RTL_FILES) $(wildcard $(TB_DIR)/models/*.v) $(POWER_BENCH_FILES)
 	@mkdir -p $(POWER_DIR)
 	verilator --binary --timing --trace-saif -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module npe_power_tb --Mdir $(POWER_DIR)/obj -o power_bench $(RTL_FILES) $(wildcard tb/models/*.v) \
+	  --top-module npe_power_tb --Mdir $(POWER_DIR)/obj -o power_bench $(RTL_FILES) $(wildcard $(TB_DIR)/models/*.v) \
 	  $(POWER_BENCH_FILES) > $(POWER_DIR)/build.log 2>&1 || { tail -30 $(POWER_DIR)/build.log; exit 1; }
 
 idle-power idle-power-fails: $(POWER_BENCH) $(BUILD)/$(POWER_STAGE).odb $(POWER_SPEF) scripts/idle_power.py scripts/idle_power.tcl

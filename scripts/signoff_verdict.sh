@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: scripts/signoff_verdict.sh OUT_FOLDER CORES [signoff run options]
+# usage: scripts/signoff_verdict.sh OUT_FOLDER CORES [signoff run options]; SIGNOFF_CONFIG names the configuration
 # a partial or open verdict passes, since the run leaves checks out on purpose
 set -euo pipefail
 
@@ -8,7 +8,7 @@ cores=$2
 shift 2
 mkdir -p "$(dirname "$out")"
 status=0
-signoff run signoff/tulle_npe.toml "$@" --out "$out" -j "$cores" > "$out.log" 2>&1 || status=$?
+signoff run "${SIGNOFF_CONFIG:-signoff/tulle_npe.toml}" "$@" --out "$out" -j "$cores" > "$out.log" 2>&1 || status=$?
 verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$out.log" | tail -1 || true)
 grep -E '^ *(FAIL|ERROR)' "$out.log" | head -20 || true
 case $verdict in
