@@ -41,3 +41,6 @@ TOOL_COMMANDS := $(SYNTH_TOOL) $(LAYOUT_TOOL) $(VIEW_TOOL) $(SIM_TOOL) eqcheck
 # the router counts the root clock gate's clock pin as a register pin, so the trunk ahead of it would take the leaf
 # layers; this hook gives every clock net its layer range by name
 CLOCK_LAYER_HOOK := tools/hooks/clock_layers.tcl
+
+# rule and wiring checks of the router on a routed block, for the metal-only change
+ECO_CHECK_HOOK := tools/hooks/eco_route_checks.tcl
