@@ -38,8 +38,8 @@ SIGNOFF_CONFIG := signoff/tulle_npe_eco1.toml
 # the change on the routed and filled base, which must first match the released hashes
 ECO_CHANGES := eco/count_limit.tsv
 .PHONY: eco-layout eco-final eco-views eco-checks
-$(ECO_BUILD)/eco.odb: $(BUILD)/base.checked $(BUILD)/final.odb $(BUILD)/final.def $(ECO_CHANGES) flow/eco_spares.tcl \
-  $(BACKEND_DEPS)
+$(ECO_BUILD)/eco.odb: $(BUILD)/base.checked $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.spef $(ECO_CHANGES) \
+  flow/eco_spares.tcl scripts/eco_frozen_check.py $(ECO_CHECK_HOOK) $(BACKEND_DEPS)
 	@mkdir -p $(ECO_BUILD)/reports
 	cp $(BUILD)/reports/scan_chains.rpt $(ECO_BUILD)/reports/
 	ECO_BASE=$(BUILD) ECO_CHANGES=$(ECO_CHANGES) ECO_OUT=$(ECO_BUILD) \
