@@ -53,8 +53,18 @@ $(ECO_FINAL_FILES) &: $(ECO_BUILD)/eco.odb flow/final.tcl flow/stream_gds.py $(B
 	BUILD=$(ECO_BUILD) $(call run_layout,flow/final.tcl,$(ECO_BUILD)/final.log)
 eco-final: $(ECO_FINAL_FILES)
 
+# the change is routed at the base's thread count too, so that a rebuild gives the same wires
+$(ECO_BUILD)/eco.odb $(ECO_FINAL_FILES): override THREADS := 8
+
+# Every folder and file that the checks take from BUILD is given again, because make hands the sub-make its own
+# values and a default would keep the base's.
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/eco.odb RTL_FILES="$(ECO_RTL_FILES)" \
-  TB_DIR=$(ECO_SOURCE)/tb UTILIZATION_STAGE=../scan_swap SIGNOFF_REPORT=build/signoff/$(TOP)_eco1/report.json
+  TB_DIR=$(ECO_SOURCE)/tb UTILIZATION_STAGE=../scan_swap SIGNOFF_REPORT=build/signoff/$(TOP)_eco1/report.json \
+  VIEWS=$(ECO_BUILD)/views VIEW_CHECK_DIR=$(ECO_BUILD)/views/check ABSTRACT_LEF=$(ECO_BUILD)/views/$(TOP).lef \
+  CHECKS_DIR=$(ECO_BUILD)/checks FAULT_DB=$(ECO_BUILD)/final.odb DECAP_LAYOUT=$(ECO_BUILD)/final.odb \
+  CORRELATION_SPEF=$(ECO_BUILD)/final.spef CORRELATION_REPORT=$(ECO_BUILD)/checks/timing_correlation.rpt \
+  WAKE_POWER=$(ECO_BUILD)/views/$(TOP)_idle_power.rpt WAKE_REPORT=$(ECO_BUILD)/checks/wake_droop.rpt \
+  XCHECK_DIR=$(ECO_BUILD)/sim-x SCAN_DIR=$(ECO_BUILD)/scan-sim
 eco-views: $(ECO_FINAL_FILES) $(ECO_SYNTH_NETLIST)
 	$(ECO_MAKE) views
 
