@@ -75,3 +75,14 @@ eco-checks: $(ECO_FINAL_FILES) $(ECO_SYNTH_NETLIST)
 	  THREADS=$(SIGNOFF_CHECK_THREADS) || status=1; \
 	$(ECO_MAKE) -k $(SIGNOFF_LATE_CHECKS) || status=1; \
 	exit $$status
+
+# the patched routed netlist against the patched RTL
+.PHONY: eco-equiv
+eco-equiv: RTL_FILES = $(ECO_RTL_FILES)
+eco-equiv: $(ECO_BUILD)/final.v $(ECO_SYNTH_NETLIST)
+	$(call run_equiv,build/equiv-eco1,$(ECO_BUILD)/final.v,$(ECO_BUILD)/synth/stages)
+
+# each source net of the change proved equal to its RTL signal, on the base netlist and on the ECO's
+.PHONY: eco-cones
+eco-cones: $(BUILD)/final.v $(ECO_BUILD)/final.v scripts/eco_cones.py scripts/eco_cone_proofs.sh
+	NETLIST_LIBS="$(SLOW_LIBS)" scripts/eco_cone_proofs.sh $(BUILD)/final.v $(ECO_BUILD)/final.v $(ECO_BUILD)/cones
