@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by working concrete cases through it. A second set of cases was worked
 through the plan and the requirements later, and one more (A1) came from the bench after the RTL was written. The L
 cases come from a reading of the signed-off block and its scripts, each then shown by a check or a test. The V cases
-come from a reading of release 1.0, one run of its ``make signoff``, and the plan of release 1.1. Each
+come from a reading of release 1.0, one run of its ``make signoff``, and the plan of release 1.1. The W cases come
+from a reading of release 1.1, one clean-clone run of its ``make signoff``, and the plan of release 1.2. Each
 row gives the failing case, its severity, the fix now in the design, and the bench run or flow run that covers it.
 Bench runs are named by their ``+test`` argument.
 
@@ -244,3 +245,56 @@ Bench runs are named by their ``+test`` argument.
      - A first-order estimate from the step current and the rail capacitance is given, marked as an estimate, in
        the specification's power grid section.
      - ``make wake-droop``
+   * - W1
+     - ``list_count`` accumulates in any and all columns too, the carry stage has two saturation compares chosen by
+       the count step, and the context registers without reset feed them in idle cycles, so a tap of one compare
+       flags the wrong rows.
+     - high
+     - The set is a valid beat of a count column with an open depth-1 list and the compare that the step selects,
+       registered once near the reducer (``eco/rtl.patch``). In the gates it is the AND of two merged compare nets
+       whose frozen term drops out with the open-list term (``eco/count_limit.rst``).
+     - ``make eco-cones`` (the set net proved against the RTL expression); the bench cases of ``eco/tb.patch`` are
+       a draft that the sign-off design check does not yet accept (signoff/pending)
+   * - W2
+     - The routed netlist is flat and restructured, so no net carries the compares, the clear decode or the read
+       selects by name.
+     - high
+     - Each source net was found by simulation signatures and its cone proved against the RTL signal with a SAT
+       solver; the change is written per spare group with gate count and wire length before the patch was fixed:
+       16 gates and 2 flops in groups 5, 6 and 13.
+     - ``make eco-cones``, with three wrong nets that must fail; sign-off ``equiv`` and ``rtl`` on the ECO layout
+   * - W3
+     - The spare flop has only QN, and using a group's gates can leave a tie cell without a load.
+     - low
+     - Each flop holds its RTL register's value on D and its QN net carries the complement to the gates and on to
+       the next scan input. No tie cell loses every load in this change. The ECO stage removes a tie net that
+       loses all its loads, and the open output of its tie cell is taken like the other spares' open outputs.
+     - sign-off ``structure`` 7 of 7 on the ECO layout; ``make scan-sim`` on the patched netlist
+   * - W4
+     - The base rebuild was not pinned: eight threads in the release run against a default of four, no hash of the
+       released DEF or GDS.
+     - medium
+     - Every base stage runs at eight threads whatever the caller gives, and ``make base`` fails when the DEF or the
+       GDS (its record dates cleared) differs from ``eco/base.sha256``. A four-thread build on another machine gave
+       the released DEF byte for byte.
+     - ``make base`` and ``make base-check-fails``
+   * - W5
+     - The lock compares files at their paths, so the patched bench is not locked, and it must change the clear mask
+       and the ID value.
+     - medium
+     - The bench change is a patch under ``eco/`` that make applies to a copy, and CI runs the function checks of
+       the ECO configuration on that copy.
+     - ``make ci`` (``eco-source`` and ``function`` steps)
+   * - W6
+     - The flow's shift figures were said to leave the registers behind the root gate untimed.
+     - low
+     - In the layout tool's session of both modes the gate passes the clock in shift either way, and its shift
+       figures (671.4 ps setup, 14.8 ps hold) are the same with the test pin held or unknown. The ECO stage makes
+       the pin unknown as the views do.
+     - ``eco_spares`` stage report (``runs/eco1_first.rst``)
+   * - W7
+     - The record called closure on the flow's figure safe, though the flow reads SRAM-input hold kinder than
+       sign-off, and the register-class gap grew without a split.
+     - low
+     - Not yet redone on the ECO layout; ``make timing-correlation`` runs in the ECO's own checks.
+     - open
