@@ -144,6 +144,11 @@ the gated core tree and sits on a scan chain. A change rewires its D input and i
 as it is. ``tulle_npe_spares.rpt`` lists each spare with its group, cell, location and orientation, and the clock
 buffer of each spare flop.
 
+Release 1.2 uses two flops and sixteen gates of groups 5, 6 and 13 for the ``COUNT_LIMIT`` flag and the ``ID``
+revision (``eco/count_limit.rst``), and changes only M1 to M6 and V1 to V5. The abstract, the pins, the supply straps
+and the reserved M7 tracks stay as in release 1.1. Software tells the two releases apart by the low byte of ``ID``
+(1 or 2), and only from revision 2 on does ``ERRORS[5]`` hold ``COUNT_LIMIT``.
+
 Power
 -----
 

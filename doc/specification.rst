@@ -431,6 +431,12 @@ outputs without an entry in its structure check. Its equivalence, RTL, structure
 endpoint checks all passed with the spares in the netlist, and so did the project's own equivalence run of the placed
 netlist.
 
+The count-limit change of release 1.2 is made in these cells (``eco/count_limit.tsv``, with its record in
+``eco/count_limit.rst``). Each source net was found by function in the routed netlist and proved against its RTL
+signal, and only nets without M7 wire gain a pin, since every changed net is routed again on M2 to M6. The
+``eco_spares`` stage holds every other net as a special net while the router connects the changed ones, so that
+cells, fill, the clock tree and every shape from V6 up stay as in release 1.1.
+
 Scan
 ----
 
