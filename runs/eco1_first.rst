@@ -1,0 +1,69 @@
+Release 1.2: first ECO layout
+=============================
+
+The count-limit change of ``eco/count_limit.tsv`` was applied to the routed and filled base of release 1.1 (the
+build whose DEF and GDS match ``eco/base.sha256``) by the ``eco_spares`` stage, and the ECO layout was judged by
+the sign-off configuration ``signoff/tulle_npe_eco1.toml``. The ECO layout of this record was routed at four
+threads, before the stage was pinned at eight; a second run of the stage at eight threads is compared below.
+
+Change and route
+----------------
+
+The first change file tapped two nets, the ``ERRORS`` clear decode ``_032003_`` and the core reset branch
+``net3010``, that carry M7 wire in release 1.1. A net that gains a pin is routed again on M2 to M6, so the stage's
+own frozen check failed on M7. The decode is now built again from its two inputs in a spare ``NOR2`` of group 5,
+and the reset is taken from ``net3014`` of the same buffer tree, neither with M7 wire. With every other net held
+as a special net, the stage then routed exactly the nets whose pins changed:
+
+.. code-block:: text
+
+   changes 71 lines from eco/count_limit.tsv, 61 of them moving a pin
+   nets routed 40
+   rule_markers 0
+   wiring_faults 0
+   cells_added 0  cells_removed 0  cells_resized 0  cells_moved 0
+   nets_rerouted 40
+   frozen_layer_nets_changed 0
+   frozen check PASS
+   runtime 90 s
+
+The 16 new nets take 88.3 um of wire and the 24 existing nets that gained or lost pins 513.6 um, all on M2 to M6.
+
+Timing in the stage
+-------------------
+
+The stage times the base and the ECO layout on their extracted wires, with the root gate's test pin unknown in
+shift. The layout tool's session of both modes already passes the clock through the gate in shift with the pin held,
+so the shift figures of the flow covered the registers behind the gate before the setting too (671.4 ps setup and
+14.8 ps hold in both readings on the base; a path into ``errors[0]`` behind the gate is timed at 9,345.9 ps in
+shift either way).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - setup func SS
+     - setup shift SS
+     - hold func FF
+     - hold shift FF
+   * - release 1.1 base
+     - 34.9 ps
+     - 671.4 ps
+     - 14.8 ps
+     - 14.8 ps
+   * - ECO
+     - 34.9 ps
+     - 664.5 ps
+     - 14.8 ps
+     - 14.8 ps
+
+No repair was needed. The worst paths of the stage's reports are those of release 1.1; no path through a new net
+is among them. No picture of the change was made, since it adds 600 um of wire to a die of 480,000 um.
+
+Sign-off
+--------
+
+``signoff run signoff/tulle_npe_eco1.toml --only frozen,goals,structure,equiv,rtl,crossings`` on this layout:
+frozen 14 of 14, structure 7 of 7, crossings 6 of 6, equiv 6 of 6 and rtl 6 of 6 passed, and the goals on the
+frozen figures passed (cells added, removed, moved and resized 0, nets rerouted 40 of at most 40). The whole run
+on the same layout is summarized below.

@@ -15,7 +15,13 @@ the committed views among them, and every project check in the same target passe
 same sign-off figures but stopped in `decap-figures`, because its environment did not set `PDK_ROOT`; `make
 signoff` now stops at its start in that case (`8a5f91b`). Release 1.1 lays out the RTL, constraints and testbench
 of release 1.0 again in an outline at the starting utilization, with spare cells for metal-only changes and supply
-straps centred for mirrored placement. Beyond `a514931`, main holds only documents and run records. Release 1.0
+straps centred for mirrored placement. Release 1.1 is the last signed-off release.
+
+Beyond `a514931`, main holds release 1.2 in progress, which is not signed off: the sticky flag `ERRORS[5]`
+`COUNT_LIMIT` and `ID` revision 2, made as a metal-only change with the spare cells of release 1.1 (see
+[Release 1.2 in progress](#release-12-in-progress)). `make signoff` now rebuilds the base of release 1.1, holds it
+to the hashes of the released DEF and GDS, applies the change and judges it with `signoff/tulle_npe_eco1.toml`;
+`make signoff-base` runs release 1.1's configuration on the base. Release 1.0
 (`bdc8a73`, [release notes](doc/release_1.0.rst)) stays buildable from its commit. Every timing and power figure
 rests on the typical-only SRAM views and is an estimate.
 
@@ -61,6 +67,40 @@ Flat timing across a hierarchy does not apply: the block is one flat level. The 
 read port slack within 0.8 ps of the flat block (`make check-views-timing`, release 1.1 run). The mutant figure depends on whether
 the sign-off command's own proof of mutant 21 finishes in its time: a release run of release 1.0's inputs on
 `1e81658` settled 21 as equivalent and read 29 of 30, where the runs above read 28 of 30.
+
+## Release 1.2 in progress
+
+The RTL change is `eco/rtl.patch` and the bench change `eco/tb.patch` with `eco/design.patch`. Make applies them to
+copies of `rtl/`, `tb/` and `design.json` in `build/flow/eco1/source` (`make eco-source`), whose resynthesized
+netlist is the equivalence reference (`make eco-synth`). `rtl/`, `tb/`, `constraints/`, the base flow's stage scripts
+and `signoff/tulle_npe.toml` are as released. `make base` rebuilds release 1.1 at eight threads and fails unless
+its DEF and GDS match `eco/base.sha256`. A four-thread build of `315e9c6` on another machine gave the released DEF
+byte for byte (`1a4466b4...`). `make eco-layout` runs the `eco_spares` stage on that base with
+`eco/count_limit.tsv`: 16 spare gates and 2 spare flops in groups 5, 6 and 13, 40 nets routed again on M2 to M6,
+and nothing changed on V6 and above. The figures below are from the layouts of `54f98f8`, made in the build folder of
+the session rather than a clean clone ([runs/eco1_first.rst](runs/eco1_first.rst)).
+
+| item | result |
+|---|---|
+| base rebuild | DEF and GDS equal to release 1.1 (`make base`) |
+| cells added, removed, moved, resized | 0, 0, 0, 0 (sign-off goals on the frozen figures) |
+| nets rerouted | 40 of at most 40, all on M2 to M6; frozen layers V6 to Pad unchanged (sign-off `frozen` 14 of 14) |
+| equivalence with the patched RTL | sign-off `equiv` 6 of 6 and `rtl` 6 of 6; source nets proved one by one (`make eco-cones`) |
+| flow timing after the change | setup 34.9 ps (func, SS), hold 14.8 ps (FF), as on the base; shift setup 664.5 ps |
+| sign-off checks of the ECO layout | see [runs/eco1_first.rst](runs/eco1_first.rst) |
+
+Open in release 1.2, listed in `signoff/pending`:
+
+- The bench test `count_clear` fails on the patched RTL. After a core reset the context store of the carry stage,
+  which has no reset, still holds a count of `0xFFFE`, and the first beat of a new row sets `COUNT_LIMIT` from it.
+  The set must also be qualified by the reducer's `row_open` state of the column, which means a change of the RTL
+  patch and of the gates (the case W1 of the design review warned of stale context). The layout of this record
+  carries that fault.
+- The bench patch reaches inside the design (the `ERRORS` register and the result FIFO's push) and adds four runs,
+  15 against at most 12, so the sign-off design check fails and the netlist benches do not build.
+- The project's own equivalence run of the change (`make eco-equiv`) gave no answer within its wall budget.
+- No release run of the ECO configuration was made, and its record rows, views and own checks on the ECO layout
+  were not yet run in full.
 
 ## Open items and known weaknesses
 
@@ -116,11 +156,12 @@ with ImageMagick.
 
 ## Checks
 
-`bash .ci/run` runs `make ci`, the test command: the sign-off function checks (lock, design, bench, coverage,
-mutants), the flow through detailed placement, equivalence of the placed netlist with the RTL, the early sign-off on
+`bash .ci/run` runs `make ci`, the test command: the patched copy of release 1.2 and its resynthesis, the sign-off
+function checks of `signoff/tulle_npe_eco1.toml` on that copy (lock, design, bench, coverage, mutants), the flow through detailed placement, equivalence of the placed netlist with the RTL, the early sign-off on
 the placed DEF, and the floorplan check with its run on a spoiled copy. It ends with one line `ci: N passed, N
-failed`. `make signoff` rebuilds every stage from a clean build folder to GDS and views, runs the whole sign-off
-command, and then the project's own checks on the routed block: `check-rules`, `check-utilization`, `check-slvt`,
+failed`. `make signoff` rebuilds every stage of the base from a clean build folder and holds it to the released
+hashes, applies the change of release 1.2 and builds its views, runs the whole sign-off command on the ECO
+configuration, and then the project's own checks on the ECO layout (`make eco-checks`): `check-rules`, `check-utilization`, `check-slvt`,
 `idle-power`, `sim-x`, `scan-sim`, `check-abstract`, `check-views-sdc`, `check-views-timing`, `timing-classes`,
 `timing-correlation`, `decap-figures` and `handoff-reports`, and after them `wake-droop`, which reads their
 reports. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars.
