@@ -161,3 +161,14 @@ routed as the stage says. ``signoff.csv`` holds the main figures of the last who
      - 2 gcell edges one track over after global route
      - 0
      - 8,732
+   * - :doc:`eco1_first`
+     - ``54f98f8``, session build
+     - release 1.2 change on the release 1.1 base, whole sign-off without a verdict (design, bench, gatesim, power,
+       ir and coverage fail on the draft bench and the ``count_clear`` fault)
+     - 60,159
+     - +34.9 (flow)
+     - 0
+     - +14.8 (flow)
+     - none (40 nets routed, frozen layers unchanged)
+     - 0
+     - 8,732
