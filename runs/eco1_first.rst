@@ -93,7 +93,8 @@ The committed views equal those built from the ECO layout (``rebuilt`` 4 of 4), 
 ``design`` fails on the draft bench patch, which adds four runs (15 against at most 12) and reads the ``ERRORS``
 register and the result FIFO's push inside the design; for the second reason the netlist benches and the activity
 run behind ``power`` and ``ir`` do not build. ``bench`` passes every test of release 1.1 and the new
-``count_limit``, ``count_never`` and ``identity``, and fails ``count_clear``:
+``count_limit``, ``count_never`` and ``identity``, and fails ``count_clear``. The mutants' bench, built on the
+flattened design, stopped on the same inside reads, so ``mutants`` could not pass either:
 
 .. code-block:: text
 
