@@ -99,8 +99,11 @@ Open in release 1.2, listed in `signoff/pending`:
 - The bench patch reaches inside the design (the `ERRORS` register and the result FIFO's push) and adds four runs,
   15 against at most 12, so the sign-off design check fails and the netlist benches do not build.
 - The project's own equivalence run of the change (`make eco-equiv`) gave no answer within its wall budget.
-- No release run of the ECO configuration was made, and its record rows, views and own checks on the ECO layout
-  were not yet run in full.
+- The mutant run of the ECO configuration does not build its bench, for the same reason.
+- No release run of the ECO configuration was made, and its record rows and the own checks on the ECO layout were
+  not yet run in full. The views built from the ECO layout equal the committed ones (`rebuilt` 4 of 4).
+- CI now runs the function checks on the patched copy; its time after this change was not measured, and the patched
+  bench took much longer to build than release 1.1's while the machine was shared.
 
 ## Open items and known weaknesses
 
