@@ -1,6 +1,6 @@
 diff -ru a/rtl/npe_config_regs.sv b/rtl/npe_config_regs.sv
---- a/rtl/npe_config_regs.sv
-+++ b/rtl/npe_config_regs.sv
+--- a/rtl/npe_config_regs.sv	2026-12-23 16:45:46.606613057 +0000
++++ b/rtl/npe_config_regs.sv	2026-12-23 16:45:46.623250076 +0000
 @@ -20,6 +20,7 @@
    input  logic                    err_level_range,
    input  logic                    err_column_change,
@@ -58,8 +58,8 @@ diff -ru a/rtl/npe_config_regs.sv b/rtl/npe_config_regs.sv
    end
  
 diff -ru a/rtl/npe_control.sv b/rtl/npe_control.sv
---- a/rtl/npe_control.sv
-+++ b/rtl/npe_control.sv
+--- a/rtl/npe_control.sv	2026-12-23 16:45:46.607232779 +0000
++++ b/rtl/npe_control.sv	2026-12-23 16:45:46.624063452 +0000
 @@ -30,6 +30,7 @@
    input  logic              err_level_range,
    input  logic              err_column_change,
@@ -77,9 +77,13 @@ diff -ru a/rtl/npe_control.sv b/rtl/npe_control.sv
      .pt_req            (pt_req),
      .pt_write          (pt_write),
 diff -ru a/rtl/npe_reduce_carry.sv b/rtl/npe_reduce_carry.sv
---- a/rtl/npe_reduce_carry.sv
-+++ b/rtl/npe_reduce_carry.sv
-@@ -21,7 +21,8 @@
+--- a/rtl/npe_reduce_carry.sv	2026-12-23 16:45:46.609538995 +0000
++++ b/rtl/npe_reduce_carry.sv	2026-12-23 16:45:53.096410469 +0000
+@@ -18,10 +18,12 @@
+   input  logic [4:1]         fresh_value,
+   input  logic [3:0]         fresh_count,
+   input  logic [7:0]         carried_row,
++  input  logic               row_was_open,
    input  logic [7:0]         row_valid,
    input  logic [7:0]         row_null,
    input  logic [7:0][3:0]    row_value,
@@ -89,23 +93,44 @@ diff -ru a/rtl/npe_reduce_carry.sv b/rtl/npe_reduce_carry.sv
  );
  
    import npe_pkg::*;
-@@ -123,6 +124,13 @@
+@@ -123,6 +125,15 @@
      end
    end
  
 +  // count limit
 +  // An open depth-1 list of a count column has reached the saturated count. The set is registered once, since the
-+  // row's result takes longer to reach the result FIFO.
++  // row's result takes longer to reach the result FIFO. The context store has no reset and keeps the last row of a
++  // column across a core reset, so a row that was not open before the beat never sets it.
 +  always_ff @(posedge clk) begin
-+    count_limit <= beat_valid && op_count && !current.list_null[1] && !current.list_frozen[1] && sum_count == COUNT_MAX;
++    count_limit <= beat_valid && row_was_open && op_count && !current.list_null[1] && !current.list_frozen[1]
++                   && sum_count == COUNT_MAX;
 +  end
 +
    // row results
    logic rows_valid;
    logic rows_page;
+diff -ru a/rtl/npe_reduce_local.sv b/rtl/npe_reduce_local.sv
+--- a/rtl/npe_reduce_local.sv	2026-12-23 16:45:46.609601392 +0000
++++ b/rtl/npe_reduce_local.sv	2026-12-23 16:45:53.094184273 +0000
+@@ -21,6 +21,7 @@
+   output logic [4:1]               fresh_value,
+   output logic [3:0]               fresh_count,
+   output logic [7:0]               carried_row,
++  output logic                     row_was_open,
+   output logic [7:0]               row_valid,
+   output logic [7:0]               row_null,
+   output logic [7:0][3:0]          row_value,
+@@ -384,6 +385,7 @@
+   assign depth = summary_info.depth;
+   assign op_count = summary_info.op_count;
+   assign op_all = summary_info.op_all;
++  assign row_was_open = summary_info.row_was_open;
+ 
+   // column of the beat that reaches the carry stage next
+   assign ahead_valid = upper_valid;
 diff -ru a/rtl/npe_reducer.sv b/rtl/npe_reducer.sv
---- a/rtl/npe_reducer.sv
-+++ b/rtl/npe_reducer.sv
+--- a/rtl/npe_reducer.sv	2026-12-23 16:45:46.609668909 +0000
++++ b/rtl/npe_reducer.sv	2026-12-23 16:45:53.095757454 +0000
 @@ -5,7 +5,8 @@
    input  logic [7:0]               match_in,
    input  npe_pkg::page_ctx_t [1:0] page_ctx,
@@ -116,7 +141,27 @@ diff -ru a/rtl/npe_reducer.sv b/rtl/npe_reducer.sv
  );
  
    import npe_pkg::*;
-@@ -84,7 +85,8 @@
+@@ -27,6 +28,7 @@
+   logic [4:1] fresh_value;
+   logic [3:0] fresh_count;
+   logic [7:0] carried_row;
++  logic row_was_open;
+   logic [7:0] row_valid;
+   logic [7:0] row_null;
+   logic [7:0][3:0] row_value;
+@@ -55,6 +57,7 @@
+     .fresh_value   (fresh_value),
+     .fresh_count   (fresh_count),
+     .carried_row   (carried_row),
++    .row_was_open  (row_was_open),
+     .row_valid     (row_valid),
+     .row_null      (row_null),
+     .row_value     (row_value),
+@@ -81,10 +84,12 @@
+     .fresh_value   (fresh_value),
+     .fresh_count   (fresh_count),
+     .carried_row   (carried_row),
++    .row_was_open  (row_was_open),
      .row_valid     (row_valid),
      .row_null      (row_null),
      .row_value     (row_value),
@@ -127,8 +172,8 @@ diff -ru a/rtl/npe_reducer.sv b/rtl/npe_reducer.sv
  
    assign busy = local_busy | rows_out.valid;
 diff -ru a/rtl/tulle_npe.sv b/rtl/tulle_npe.sv
---- a/rtl/tulle_npe.sv
-+++ b/rtl/tulle_npe.sv
+--- a/rtl/tulle_npe.sv	2026-12-23 16:45:46.612034687 +0000
++++ b/rtl/tulle_npe.sv	2026-12-23 16:45:46.624897938 +0000
 @@ -101,6 +101,7 @@
    logic err_level_range;
    logic err_column_change;
