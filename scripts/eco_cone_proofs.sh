@@ -33,15 +33,18 @@ expect PROVED "$base" core_reset net3014
 
 # new nets of the patched netlist
 expect PROVED "$patched" clear_decode eco_clear_errors
+expect PROVED "$patched" open_carried eco_count_carried
 expect PROVED "$patched" set eco_count_set
 expect PROVED "$patched" limit_next eco_limit_next
 expect PROVED "$patched" load_id eco_read_id
 expect PROVED "$patched" load_errors eco_read_errors
 
-# wrong nets, which must fail: the plain compare with the frozen term, a neighbouring decode and a wrong polarity
+# wrong nets, which must fail: the plain compare with the frozen term, a neighbouring decode, a wrong polarity and
+# the open lists without the row's open state
 expect FAILED "$base" sat_select _027756_
 expect FAILED "$base" index_3_raw _031738_ --invert
 expect FAILED "$patched" set eco_count_full_n --invert
+expect FAILED "$patched" open_carried eco_count_open
 
 if [[ $failed -ne 0 ]]; then
   echo "eco-cones: FAIL, $failed results not as expected"
