@@ -1,16 +1,19 @@
 Count-limit change in spare cells
 =================================
 
-The count-limit flag and the revision change of release 1.2 are made on the routed netlist of release 1.1 with 16
-spare gates and two spare flops from three spare groups. No cell is added, removed or moved. The pins and nets are
+The count-limit flag and the revision change of release 1.2 are made on the routed netlist of release 1.1 with 17
+spare gates and three spare flops from four spare groups. No cell is added, removed or moved. The pins and nets are
 listed in ``count_limit.tsv``, one line per pin (group, instance, pin, net), where group ``-`` marks a cell of the
 design whose D pin moves to a new net. New nets are named ``eco_``.
 
 The change has three parts:
 
+* The row state. The flop of group 14 takes the QN net of ``upper_info[0]``, so it holds the complement of the
+  carry stage's ``row_was_open``, and its QN net carries ``row_was_open`` itself. Synthesis of release 1.1 had
+  dropped that register, since only ``carried_row`` used the bit, one stage earlier.
 * The set register. The flop of group 6, near the reducer, takes ``eco_count_set``, which is the D input of
-  ``count_limit`` in the patched reducer: a valid beat of a count column with its depth-1 list neither null nor
-  frozen, and the saturation compare that the count step selects.
+  ``count_limit`` in the patched reducer: a valid beat of a count column whose row was open before the beat, with
+  its depth-1 list neither null nor frozen, and the saturation compare that the count step selects.
 * The sticky bit. The flop of group 5 holds ``ERRORS[5]``. Its D input is ``!core_reset & (count_limit |
   (errors[5] & !clear))``, where the clear is a write of ``ERRORS`` with ``access_wdata[5]`` set. A set and a clear
   in the same cycle leave the bit set.
@@ -18,10 +21,10 @@ The change has three parts:
   and bit 1 is set when ``ID`` is read, and bit 5 takes the sticky bit when ``ERRORS`` is read, so ``ID`` reads
   ``0x4E504502``.
 
-Every spare flop has an inverted output only. Each of the two flops therefore holds the value of its RTL register
-on D, and its QN net, which also feeds the next scan input of its chain, carries the complement to the gates that
+Every spare flop has an inverted output only. The flops of groups 5 and 6 therefore hold the value of their RTL
+registers on D, and each QN net, which also feeds the next scan input of its chain, carries the complement to the gates that
 read it. Clock, scan enable and scan input of both flops keep their nets, so the clock tree and the scan chains are
-unchanged.
+unchanged. The flop of group 14 holds the complement of its register.
 
 Gates by group
 --------------
@@ -41,16 +44,22 @@ and for an existing net the distance from each added pin to the nearest pin that
      - wire (um)
    * - 6
      - 172.3, 61.8
-     - ``nor2_1``, ``nor2_2``, ``nand2_1``, ``nand2_2``, ``oai22_1``, ``flop_1``
-     - 5
+     - ``nor2_1``, ``nor2_2``, ``nand2_1``, ``nand2_2``, ``ao22_1``, ``oai22_1``, ``flop_1``
+     - 6
      - 1
-     - 98.0
+     - 122.2
+   * - 14
+     - 172.4, 80.2
+     - ``flop_1``
+     - 0
+     - 1
+     - 19.2
    * - 5
      - 146.3, 61.8
      - ``nor2_1``, ``ao22_1``, ``aoi22_1``, ``inv_1``, ``flop_1``
      - 4
      - 1
-     - 120.6
+     - 162.6
    * - 13
      - 146.3, 80.2
      - ``nand2_1``, ``nor2_1``, ``nor2_2``, ``ao22_1``, ``ao22_2``, ``aoi22_1``, ``inv_1``
@@ -60,11 +69,12 @@ and for an existing net the distance from each added pin to the nearest pin that
    * - total
      -
      -
-     - 16
-     - 2
-     - 375.4
+     - 17
+     - 3
+     - 460.8
 
-The set logic is the AND of six terms in two levels of NOR2 and NAND2 and one NOR2 (the ``OAI22``):
+The set logic is the AND of seven terms in NOR2, AND2 (the ``AO22``) and NAND2 gates and one NOR2 (the
+``OAI22``):
 
 .. list-table::
    :header-rows: 1
@@ -81,9 +91,12 @@ The set logic is the AND of six terms in two levels of NOR2 and NAND2 and one NO
    * - ``spare_06_nand2_1``
      - ``eco_count_full_n``
      - ``!(list_frozen[1] | saturated)``, saturated being the compare that the count step selects
+   * - ``spare_06_ao22_1``
+     - ``eco_count_carried``
+     - ``eco_count_open & row_was_open``, the second term from the QN net of group 14's flop
    * - ``spare_06_nand2_2``
      - ``eco_count_live_n``
-     - ``!(eco_count_beat & eco_count_open)``
+     - ``!(eco_count_beat & eco_count_carried)``
    * - ``spare_06_oai22_1``
      - ``eco_count_set``
      - ``!eco_count_full_n & !eco_count_live_n``, the D input of the set flop
@@ -126,8 +139,9 @@ Spares within reach
 
 The reducer's context registers stand around (167, 50) um and the configuration registers around (142, 84) um. Seven
 groups lie within about 45 um of either (4, 5, 6, 7, 12, 13 and 14), with 112 logic cells and seven flops. The change
-uses 15 logic cells and two flops of them, so it fits with room to spare. The longest new connection is the set
-flop's QN net from group 6 to group 5 (about 26 um), which needs no buffer.
+uses 16 logic cells and three flops of them, so it fits with room to spare. The longest new connection is the set
+flop's QN net from group 6 to group 5 (about 26 um), which needs no buffer. The row state is registered in group 14,
+the free flop nearest to both ``upper_info[0]`` (161.6, 67.2 um) and group 6.
 
 No tie cell loses every load. After the change the tie nets of the used groups keep these loads:
 
@@ -138,25 +152,30 @@ No tie cell loses every load. After the change the tie nets of the used groups k
      - ``TIEHI`` loads
      - ``TIELO`` loads
    * - 5
-     - 10
+     - 8
      - 13
    * - 6
      - 2
-     - 18
+     - 16
    * - 13
      - 7
      - 8
+   * - 14
+     - 8
+     - 22
 
-Group 6 keeps its ``TIEHI`` only for B1 and B2 of its ``OAI22``. The free spares are all cells of the other 21
+Group 6 keeps its ``TIEHI`` only for B1 and B2 of its ``OAI22``. The free spares are all cells of the other 20
 groups, and in the used groups: ``inv_2``, ``inv_3``, the three buffers, both ``NAND2``, ``nor2_2``, ``oai22_1``
-and ``ao22_2`` of group 5; the three inverters, the three buffers, both ``AO22`` and ``aoi22_1`` of group 6; and
-``inv_2``, ``inv_3``, the three buffers, ``nand2_2``, ``oai22_1`` and ``flop_1`` of group 13.
+and ``ao22_2`` of group 5; the three inverters, the three buffers, ``ao22_2`` and ``aoi22_1`` of group 6;
+``inv_2``, ``inv_3``, the three buffers, ``nand2_2``, ``oai22_1`` and ``flop_1`` of group 13; and every gate of
+group 14.
 
 Source nets
 -----------
 
 Register outputs keep their names in the routed netlist and are taken by name (``beat_valid`` QN ``_010162_``,
-``summary_info[5]`` (op_count) QN ``_007581_``). Every other source net was found by function and its cone proved
+``summary_info[5]`` (op_count) QN ``_007581_``, ``upper_info[0]`` (row_was_open one stage ahead) QN
+``_007634_``). Every other source net was found by function and its cone proved
 against the RTL expression over the same registers.
 
 ``scripts/eco_cones.py find`` simulates the flat netlist with biased random values on every register, port and
@@ -224,11 +243,10 @@ The clear decode ``_032003_`` and the first choice of the core reset, ``net3010`
 1.1, and a net that gains a pin is routed again on M2 to M6, which would change M7. The decode is therefore built
 again from its two inputs in group 5's ``nor2_1`` (``eco_clear_errors``, the NOR of ``_031992_`` and
 ``_032002_``, neither with M7 wire), and the core reset is taken from ``net3014``, a branch of the same buffer tree
-about 17 um from group 5 without M7 wire. The wire lengths above are of the first choice; the routed lengths are in
-the ECO stage's report.
+about 17 um from group 5 without M7 wire. The routed lengths are in the ECO stage's report.
 
-The new nets were proved the same way on the routed ECO netlist, with the two spare flops taken as the registers
-``count_limit`` and ``errors[5]``:
+The new nets were proved the same way on the routed ECO netlist, with the spare flops taken as the registers
+``count_limit`` and ``errors[5]`` and, in group 14, the complement of ``row_was_open``:
 
 .. list-table::
    :header-rows: 1
@@ -241,9 +259,13 @@ The new nets were proved the same way on the routed ECO netlist, with the two sp
      - ``write_cycle && global_hit && global_index == ADDR_ERRORS``
      - 17 cells, 18 inputs
      - PROVED
+   * - ``eco_count_carried``
+     - ``row_was_open & !current.list_null[1] & !current.list_frozen[1]``
+     - 14 cells, 6 inputs
+     - PROVED
    * - ``eco_count_set``
      - D of ``count_limit``
-     - 162 cells, 73 inputs
+     - 164 cells, 74 inputs
      - PROVED
    * - ``eco_limit_next``
      - D of ``errors[5]``
@@ -259,7 +281,8 @@ The new nets were proved the same way on the routed ECO netlist, with the two sp
      - PROVED
 
 The proof fails, as it must, on wrong nets: ``_027756_`` as the selected compare (it holds the frozen term), ``_031738_``
-as the ``ERRORS`` index, and ``eco_count_full_n`` as the set.
+as the ``ERRORS`` index, ``eco_count_full_n`` as the set, and ``eco_count_open`` (the open lists without the row
+state, which was the set of the first change) as ``eco_count_carried``.
 
 Whole change
 ------------
@@ -278,7 +301,7 @@ runs it on the routed ECO netlist. The sign-off command's ``equiv`` and ``rtl`` 
 layout (6 of 6 items each, runs/eco1_first.rst).
 
 The scan shift of the patched netlist (``make scan-sim``) passed on all sixteen chains (``scan-sim: PASS``, no wrong
-bit in any chain), so both used spare flops still shift.
+bit in any chain), so the used spare flops still shift.
 
 Open items
 ----------
