@@ -1,11 +1,19 @@
 #!/usr/bin/env bash
-# usage: tools/equiv.sh WORK_FOLDER NETLIST STAGES_FOLDER, with TOP, RTL_FILES, SLOW_LIBS, MACRO_LIBS, THREADS and
-# EQUIV_WALL_S from make
+# usage: tools/equiv.sh WORK_FOLDER NETLIST STAGES_FOLDER [GOLDEN_NETLIST], with TOP, RTL_FILES, SLOW_LIBS, MACRO_LIBS,
+# THREADS and EQUIV_WALL_S from make. STAGES_FOLDER - gives no hints. A golden netlist takes the place of the RTL,
+# whose reference then gives only the macro boxes.
 set -euo pipefail
 
 netlist=$(realpath -e "$2")
-stages=$(realpath -e "$3")
-[[ -d $stages ]] || { echo "equiv: $stages is not a folder"; exit 1; }
+stages=-
+if [[ $3 != - ]]; then
+  stages=$(realpath -e "$3")
+  [[ -d $stages ]] || { echo "equiv: $stages is not a folder"; exit 1; }
+fi
+golden=
+if [[ $# -ge 4 ]]; then
+  golden=$(realpath -e "$4")
+fi
 rtl=()
 for file in $RTL_FILES; do
   rtl+=("$(realpath -e "$file")")
@@ -29,7 +37,8 @@ if ! gatesyn ref --top "$TOP" "${libraries[@]}" --remove-port scan_out --finding
 fi
 
 # the scan outputs are not in the RTL's function, so they leave the netlist too
-python3 - "$netlist" in/net.v <<'PYTHON'
+strip_scan() {
+python3 - "$1" "$2" <<'PYTHON'
 import re, sys
 text = open(sys.argv[1]).read()
 header, semicolon, body = text.partition(";")
@@ -44,11 +53,22 @@ if count != 1 or declared != 1 or "scan_out" in body:
     sys.exit("equiv: scan_out could not be taken out of the netlist")
 open(sys.argv[2], "w").write(header + semicolon + body)
 PYTHON
-cp -r "$stages" in/stages
+}
+strip_scan "$netlist" in/net.v
+reference=in/ref.v
+if [[ -n $golden ]]; then
+  strip_scan "$golden" in/golden.v
+  reference=in/golden.v
+fi
+hints=
+if [[ $stages != - ]]; then
+  cp -r "$stages" in/stages
+  hints="hints: ['in/stages']"
+fi
 
 {
   echo "input_paths:"
-  echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+  echo "  - ['$reference', 'in/ref.v.boxes']"
   echo "  - ['in/net.v', 'in/ref.v.boxes']"
   echo "verilog_design1_top: '$TOP'"
   echo "verilog_design2_top: '$TOP'"
@@ -61,7 +81,7 @@ cp -r "$stages" in/stages
   echo "reset_cycles: 24"
   echo "constants: {scan_en: 0, test_mode: 0}"
   echo "control_rule: off"
-  echo "hints: ['in/stages']"
+  [[ -z $hints ]] || echo "$hints"
   echo "threads: $THREADS"
   echo "budget_wall_s: $EQUIV_WALL_S"
   echo "report_json: report.json"

@@ -34,7 +34,7 @@ run_netlist_sim = $(SIM_TOOL) sim -f $(1) --top $(2) -nospecify --seed 1 > $(3) 
 
 # equivalence of a netlist with the RTL: $(1) the work folder, $(2) the netlist, $(3) the synthesis stages
 EQUIV_WALL_S ?= 600
-run_equiv = tools/equiv.sh $(1) $(2) $(3)
+run_equiv = tools/equiv.sh $(1) $(2) $(3) $(4)
 
 TOOL_COMMANDS := $(SYNTH_TOOL) $(LAYOUT_TOOL) $(VIEW_TOOL) $(SIM_TOOL) eqcheck
 
