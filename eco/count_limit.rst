@@ -1,15 +1,16 @@
 Count-limit change in spare cells
 =================================
 
-The count-limit flag and the revision change of release 1.2 are made on the routed netlist of release 1.1 with 17
+The count-limit flag and the revision change of release 1.2 are made on the routed netlist of release 1.1 with 19
 spare gates and three spare flops from four spare groups. No cell is added, removed or moved. The pins and nets are
 listed in ``count_limit.tsv``, one line per pin (group, instance, pin, net), where group ``-`` marks a cell of the
 design whose D pin moves to a new net. New nets are named ``eco_``.
 
 The change has three parts:
 
-* The row state. The flop of group 14 takes the QN net of ``upper_info[0]``, so it holds the complement of the
-  carry stage's ``row_was_open``, and its QN net carries ``row_was_open`` itself. Synthesis of release 1.1 had
+* The row state. The flop of group 14 takes the QN net of ``upper_info[0]`` through a spare inverter, so it holds
+  the carry stage's ``row_was_open``, and a second inverter gives that value to group 6. A flop that held the
+  complement would leave the equivalence check without a partner for the register. Synthesis of release 1.1 had
   dropped that register, since only ``carried_row`` used the bit, one stage earlier.
 * The set register. The flop of group 6, near the reducer, takes ``eco_count_set``, which is the D input of
   ``count_limit`` in the patched reducer: a valid beat of a count column whose row was open before the beat, with
@@ -21,10 +22,10 @@ The change has three parts:
   and bit 1 is set when ``ID`` is read, and bit 5 takes the sticky bit when ``ERRORS`` is read, so ``ID`` reads
   ``0x4E504502``.
 
-Every spare flop has an inverted output only. The flops of groups 5 and 6 therefore hold the value of their RTL
-registers on D, and each QN net, which also feeds the next scan input of its chain, carries the complement to the gates that
+Every spare flop has an inverted output only. Each of the three flops therefore holds the value of its RTL register
+on D, and each QN net, which also feeds the next scan input of its chain, carries the complement to the gates that
 read it. Clock, scan enable and scan input of both flops keep their nets, so the clock tree and the scan chains are
-unchanged. The flop of group 14 holds the complement of its register.
+unchanged.
 
 Gates by group
 --------------
@@ -47,13 +48,13 @@ and for an existing net the distance from each added pin to the nearest pin that
      - ``nor2_1``, ``nor2_2``, ``nand2_1``, ``nand2_2``, ``ao22_1``, ``oai22_1``, ``flop_1``
      - 6
      - 1
-     - 122.2
+     - 121.1
    * - 14
      - 172.4, 80.2
-     - ``flop_1``
-     - 0
+     - ``inv_1``, ``inv_2``, ``flop_1``
+     - 2
      - 1
-     - 19.2
+     - 20.4
    * - 5
      - 146.3, 61.8
      - ``nor2_1``, ``ao22_1``, ``aoi22_1``, ``inv_1``, ``flop_1``
@@ -69,9 +70,9 @@ and for an existing net the distance from each added pin to the nearest pin that
    * - total
      -
      -
-     - 17
+     - 19
      - 3
-     - 460.8
+     - 460.9
 
 The set logic is the AND of seven terms in NOR2, AND2 (the ``AO22``) and NAND2 gates and one NOR2 (the
 ``OAI22``):
@@ -93,7 +94,7 @@ The set logic is the AND of seven terms in NOR2, AND2 (the ``AO22``) and NAND2 g
      - ``!(list_frozen[1] | saturated)``, saturated being the compare that the count step selects
    * - ``spare_06_ao22_1``
      - ``eco_count_carried``
-     - ``eco_count_open & row_was_open``, the second term from the QN net of group 14's flop
+     - ``eco_count_open & row_was_open``, the second term from group 14's ``inv_2``
    * - ``spare_06_nand2_2``
      - ``eco_count_live_n``
      - ``!(eco_count_beat & eco_count_carried)``
@@ -139,7 +140,7 @@ Spares within reach
 
 The reducer's context registers stand around (167, 50) um and the configuration registers around (142, 84) um. Seven
 groups lie within about 45 um of either (4, 5, 6, 7, 12, 13 and 14), with 112 logic cells and seven flops. The change
-uses 16 logic cells and three flops of them, so it fits with room to spare. The longest new connection is the set
+uses 18 logic cells and three flops of them, so it fits with room to spare. The longest new connection is the set
 flop's QN net from group 6 to group 5 (about 26 um), which needs no buffer. The row state is registered in group 14,
 the free flop nearest to both ``upper_info[0]`` (161.6, 67.2 um) and group 6.
 
@@ -162,13 +163,13 @@ No tie cell loses every load. After the change the tie nets of the used groups k
      - 8
    * - 14
      - 8
-     - 22
+     - 20
 
 Group 6 keeps its ``TIEHI`` only for B1 and B2 of its ``OAI22``. The free spares are all cells of the other 20
 groups, and in the used groups: ``inv_2``, ``inv_3``, the three buffers, both ``NAND2``, ``nor2_2``, ``oai22_1``
 and ``ao22_2`` of group 5; the three inverters, the three buffers, ``ao22_2`` and ``aoi22_1`` of group 6;
-``inv_2``, ``inv_3``, the three buffers, ``nand2_2``, ``oai22_1`` and ``flop_1`` of group 13; and every gate of
-group 14.
+``inv_2``, ``inv_3``, the three buffers, ``nand2_2``, ``oai22_1`` and ``flop_1`` of group 13; and every cell of
+group 14 but ``inv_1``, ``inv_2`` and ``flop_1``.
 
 Source nets
 -----------
@@ -246,7 +247,7 @@ again from its two inputs in group 5's ``nor2_1`` (``eco_clear_errors``, the NOR
 about 17 um from group 5 without M7 wire. The routed lengths are in the ECO stage's report.
 
 The new nets were proved the same way on the routed ECO netlist, with the spare flops taken as the registers
-``count_limit`` and ``errors[5]`` and, in group 14, the complement of ``row_was_open``:
+``count_limit``, ``errors[5]`` and ``row_was_open``:
 
 .. list-table::
    :header-rows: 1

@@ -9,7 +9,7 @@
 6	spare_06_nand2_1	B	_040886_
 6	spare_06_nand2_1	Y	eco_count_full_n
 6	spare_06_ao22_1	A1	eco_count_open
-6	spare_06_ao22_1	A2	spare_14_flop_1_scan
+6	spare_06_ao22_1	A2	eco_row_open
 6	spare_06_ao22_1	B1	spare_06_low
 6	spare_06_ao22_1	B2	spare_06_low
 6	spare_06_ao22_1	Y	eco_count_carried
@@ -27,11 +27,15 @@
 6	spare_06_flop_1	SI	_007470_
 6	spare_06_flop_1	QN	spare_06_flop_1_scan
 # open state of the beat's row, one stage on
+14	spare_14_inv_1	A	_007634_
+14	spare_14_inv_1	Y	eco_row_open_next
 14	spare_14_flop_1	CLK	clknet_leaf_337__011558_
-14	spare_14_flop_1	D	_007634_
+14	spare_14_flop_1	D	eco_row_open_next
 14	spare_14_flop_1	SE	net979
 14	spare_14_flop_1	SI	_007450_
 14	spare_14_flop_1	QN	spare_14_flop_1_scan
+14	spare_14_inv_2	A	spare_14_flop_1_scan
+14	spare_14_inv_2	Y	eco_row_open
 # sticky ERRORS[5]
 5	spare_05_nor2_1	A	_031992_
 5	spare_05_nor2_1	B	_032002_

@@ -62,6 +62,7 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/eco.o
   TB_DIR=$(ECO_SOURCE)/tb UTILIZATION_STAGE=../scan_swap SIGNOFF_REPORT=build/signoff/$(TOP)_eco1/report.json \
   VIEWS=$(ECO_BUILD)/views VIEW_CHECK_DIR=$(ECO_BUILD)/views/check ABSTRACT_LEF=$(ECO_BUILD)/views/$(TOP).lef \
   CHECKS_DIR=$(ECO_BUILD)/checks FAULT_DB=$(ECO_BUILD)/final.odb DECAP_LAYOUT=$(ECO_BUILD)/final.odb \
+  SPARE_CHANGES=$(ECO_CHANGES) \
   CORRELATION_SPEF=$(ECO_BUILD)/final.spef CORRELATION_REPORT=$(ECO_BUILD)/checks/timing_correlation.rpt \
   WAKE_POWER=$(ECO_BUILD)/views/$(TOP)_idle_power.rpt WAKE_REPORT=$(ECO_BUILD)/checks/wake_droop.rpt \
   XCHECK_DIR=$(ECO_BUILD)/sim-x SCAN_DIR=$(ECO_BUILD)/scan-sim
@@ -76,11 +77,13 @@ eco-checks: $(ECO_FINAL_FILES) $(ECO_SYNTH_NETLIST)
 	$(ECO_MAKE) -k $(SIGNOFF_LATE_CHECKS) || status=1; \
 	exit $$status
 
-# the patched routed netlist against the patched RTL
+# the patched routed netlist against the patched RTL, in two proofs: the RTL against its own synthesis, and that
+# netlist against the routed one, whose registers keep the names of synthesis
 .PHONY: eco-equiv
 eco-equiv: RTL_FILES = $(ECO_RTL_FILES)
 eco-equiv: $(ECO_BUILD)/final.v $(ECO_SYNTH_NETLIST)
-	$(call run_equiv,build/equiv-eco1,$(ECO_BUILD)/final.v,$(ECO_BUILD)/synth/stages)
+	$(call run_equiv,build/equiv-eco1-synth,$(ECO_SYNTH_NETLIST),$(ECO_BUILD)/synth/stages)
+	$(call run_equiv,build/equiv-eco1,$(ECO_BUILD)/final.v,-,$(ECO_SYNTH_NETLIST))
 
 # each source net of the change proved equal to its RTL signal, on the base netlist and on the ECO's
 .PHONY: eco-cones

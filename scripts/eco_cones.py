@@ -34,7 +34,7 @@ WORDS = {
     "response_rdata": ("u_control.u_config_regs.response_rdata", range(32)),
     "released": ("u_control.u_clock_reset.u_core_stretch.released", None),
     "count_limit": ("spare_06_flop_1", None),
-    "row_open_n": ("spare_14_flop_1", None),
+    "row_was_open": ("spare_14_flop_1", None),
     "count_limit_error": ("spare_05_flop_1", None),
 }
 
@@ -128,12 +128,12 @@ target("plain_open", CARRY_WORDS, "!count_step & !current[20]",
 target("unfrozen", CARRY_WORDS, "!current[20]", lambda v: 1 - bit(carry_context(v)[0], 20))
 target("sat_open", CARRY_WORDS, "sat_select & !current[20]",
        lambda v: sat_select(v) & (1 - bit(carry_context(v)[0], 20)))
-target("set", CARRY_WORDS + ["beat_valid", "row_open_n"],
-       "beat_valid & !row_open_n & op_count & !current[24] & !current[20] & sat_select",
-       lambda v: v["beat_valid"] & (1 - v["row_open_n"]) & bit(v["summary_info"], 5) & (1 - bit(carry_context(v)[0], 24))
+target("set", CARRY_WORDS + ["beat_valid", "row_was_open"],
+       "beat_valid & row_was_open & op_count & !current[24] & !current[20] & sat_select",
+       lambda v: v["beat_valid"] & v["row_was_open"] & bit(v["summary_info"], 5) & (1 - bit(carry_context(v)[0], 24))
        & (1 - bit(carry_context(v)[0], 20)) & sat_select(v))
-target("open_carried", CARRY_WORDS + ["row_open_n"], "!row_open_n & !current[24] & !current[20]",
-       lambda v: (1 - v["row_open_n"]) & (1 - bit(carry_context(v)[0], 24)) & (1 - bit(carry_context(v)[0], 20)))
+target("open_carried", CARRY_WORDS + ["row_was_open"], "row_was_open & !current[24] & !current[20]",
+       lambda v: v["row_was_open"] & (1 - bit(carry_context(v)[0], 24)) & (1 - bit(carry_context(v)[0], 20)))
 target("sat_plain", CARRY_WORDS, "sat_plain", lambda v: carry_context(v)[1])
 target("sat_more", CARRY_WORDS, "sat_more", lambda v: carry_context(v)[2])
 target("null1", CARRY_WORDS, "current[24]", lambda v: bit(carry_context(v)[0], 24))

@@ -172,4 +172,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 44
+max = 46
