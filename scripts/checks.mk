@@ -176,6 +176,9 @@ timing-classes: scripts/timing_classes.tcl $(FUNC_SDC) $(SHIFT_SDC)
 .PHONY: handoff-reports
 SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
 
+# spare cells that a change file uses; the base uses none
+SPARE_CHANGES ?=
+
 handoff-reports: RULES_STAGE := final
 handoff-reports: POWER_STAGE := final
 handoff-reports: check-rules idle-power $(BUILD)/final.odb $(BUILD)/final.def scripts/scan_table.tcl \
@@ -187,7 +190,7 @@ handoff-reports: check-rules idle-power $(BUILD)/final.odb $(BUILD)/final.def sc
 	python3 scripts/handoff_reports.py drop $(SIGNOFF_REPORT) $(BUILD)/final.def $(VIEWS)/$(TOP)_static_drop.rpt
 	SCAN_TABLE_DB=$(BUILD)/final.odb SCAN_TABLE_OUT=$(VIEWS)/$(TOP)_scan_chains.rpt \
 	  $(call run_layout,scripts/scan_table.tcl,$(CHECKS_DIR)/scan_table.log)
-	@status=0; SPARE_DB=$(BUILD)/final.odb SPARE_REPORT=$(VIEWS)/$(TOP)_spares.rpt \
+	@status=0; SPARE_DB=$(BUILD)/final.odb SPARE_REPORT=$(VIEWS)/$(TOP)_spares.rpt SPARE_CHANGES=$(SPARE_CHANGES) \
 	  $(call layout_status,scripts/spare_report.tcl,$(CHECKS_DIR)/spares.log) || status=1; \
 	$(call show_items,$(CHECKS_DIR)/spares.log,1); exit $$status
 
@@ -268,6 +271,11 @@ spare-report-fails: $(BUILD)/final.odb scripts/spare_report.tcl
 	  $(call layout_status,scripts/spare_report.tcl,$(CHECKS_DIR)/spares_spoiled.log); then \
 	  echo "the spare report passed a wrong group count"; exit 1; fi
 	grep -E "^FAIL spares" $(CHECKS_DIR)/spares_spoiled.log
+	printf '0\tspare_00_inv_1\tA\teco_unused\n' > $(CHECKS_DIR)/spares_listed.tsv
+	if SPARE_CHANGES=$(CHECKS_DIR)/spares_listed.tsv SPARE_DB=$< SPARE_REPORT=$(CHECKS_DIR)/spares_listed.rpt \
+	  $(call layout_status,scripts/spare_report.tcl,$(CHECKS_DIR)/spares_listed.log); then \
+	  echo "the spare report passed a listed cell that is still tied"; exit 1; fi
+	grep -E "^FAIL spares" $(CHECKS_DIR)/spares_listed.log
 
 # flow and sign-off timing side by side by endpoint class, setup at SS and hold at FF: the routed block as the flow's
 # timer reads it, one corner a session as in timing-classes, against the endpoint slacks of the sign-off command's

@@ -22,8 +22,27 @@ proc driver_of {net} {
   return "-"
 }
 
+# cells that a change file names (group, instance, pin, net); none on the base
+set listed [dict create]
+if {[info exists ::env(SPARE_CHANGES)] && $::env(SPARE_CHANGES) ne ""} {
+  set channel [open $::env(SPARE_CHANGES)]
+  foreach line [split [read $channel] "\n"] {
+    if {$line eq "" || [string match "#*" $line]} continue
+    set fields [split $line "\t"]
+    if {[llength $fields] != 4} {
+      error "$::env(SPARE_CHANGES): cannot read the line: $line"
+    }
+    if {[lindex $fields 0] ne "-"} {
+      dict set listed [lindex $fields 1] 1
+    }
+  }
+  close $channel
+}
+
 set lines {}
 set problems {}
+set used_count 0
+set group_used [dict create]
 set area 0.0
 set groups [dict create]
 foreach inst [lsort -dictionary [lmap inst [$block getInsts] {
@@ -35,6 +54,22 @@ foreach inst [lsort -dictionary [lmap inst [$block getInsts] {
   dict incr groups $group
   set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   set clock "-"
+  set used 0
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && $pin ni {CLK SI SE} && ![string match "spare_*_tie*" [driver_of [$iterm getNet]]]} {
+      set used 1
+    }
+  }
+  if {$used} {
+    incr used_count
+    dict incr group_used $group
+    if {![dict exists $listed [$inst getName]]} {
+      lappend problems "[$inst getName] is used but not in the change file"
+    }
+  } elseif {[dict exists $listed [$inst getName]]} {
+    lappend problems "[$inst getName] is in the change file but still tied"
+  }
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     set net [$iterm getNet]
@@ -43,10 +78,10 @@ foreach inst [lsort -dictionary [lmap inst [$block getInsts] {
         set clock [driver_of $net]
       } elseif {$pin in {SI SE}} {
         continue
-      } elseif {![string match "spare_*_tie*" [driver_of $net]]} {
+      } elseif {!$used && ![string match "spare_*_tie*" [driver_of $net]]} {
         lappend problems "[$inst getName]/$pin is not tied in its group"
       }
-    } elseif {[$iterm isOutputSignal] && $net ne "NULL" && ![string match SDF* [$master getName]]} {
+    } elseif {!$used && [$iterm isOutputSignal] && $net ne "NULL" && ![string match SDF* [$master getName]]} {
       set loads [llength [$net getITerms]]
       if {![string match TIE* [$master getName]] && $loads > 1} {
         lappend problems "[$inst getName]/$pin drives $loads pins"
@@ -57,8 +92,8 @@ foreach inst [lsort -dictionary [lmap inst [$block getInsts] {
     lappend problems "[$inst getName] is not placed"
   }
   lassign [$inst getOrigin] x y
-  lappend lines [format "%-4s %-22s %-22s %9.3f %9.3f %-3s %s" $group [$inst getName] [$master getName] \
-    [microns $x] [microns $y] [$inst getOrient] $clock]
+  lappend lines [format "%-4s %-22s %-22s %9.3f %9.3f %-3s %-4s %s" $group [$inst getName] [$master getName] \
+    [microns $x] [microns $y] [$inst getOrient] [expr {$used ? "used" : "free"}] $clock]
 }
 
 set found [llength $lines]
@@ -70,8 +105,12 @@ if {[dict size $groups] != $::env(SPARE_GROUPS)} {
 }
 
 set report [open $::env(SPARE_REPORT) w]
-puts $report [format "spare cells: %d groups, %d cells, %.1f um2" [dict size $groups] $found $area]
-puts $report [format "%-4s %-22s %-22s %9s %9s %-3s %s" group instance cell x_um y_um orient clock_driver]
+puts $report [format "spare cells: %d groups, %d cells, %.1f um2, %d used, %d free" [dict size $groups] $found $area \
+  $used_count [expr {$found - $used_count}]]
+foreach group [lsort -integer [dict keys $group_used]] {
+  puts $report [format "group %s: %d of %d cells used" $group [dict get $group_used $group] [dict get $groups $group]]
+}
+puts $report [format "%-4s %-22s %-22s %9s %9s %-3s %-4s %s" group instance cell x_um y_um orient use clock_driver]
 puts $report [join $lines "\n"]
 close $report
 
@@ -82,4 +121,5 @@ if {[llength $problems] > 0} {
   puts "FAIL spares [llength $problems] problems, the first: [lindex $problems 0]"
   exit 1
 }
-puts [format "PASS spares %d groups, %d cells, %.1f um2" [dict size $groups] $found $area]
+puts [format "PASS spares %d groups, %d cells, %.1f um2, %d used, %d free" [dict size $groups] $found $area \
+  $used_count [expr {$found - $used_count}]]
