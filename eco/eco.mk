@@ -80,10 +80,9 @@ eco-checks: $(ECO_FINAL_FILES) $(ECO_SYNTH_NETLIST)
 # the patched routed netlist against the patched RTL, in two proofs: the RTL against its own synthesis, and that
 # netlist against the routed one, whose registers keep the names of synthesis
 .PHONY: eco-equiv
-eco-equiv: RTL_FILES = $(ECO_RTL_FILES)
 eco-equiv: $(ECO_BUILD)/final.v $(ECO_SYNTH_NETLIST)
-	$(call run_equiv,build/equiv-eco1-synth,$(ECO_SYNTH_NETLIST),$(ECO_BUILD)/synth/stages)
-	$(call run_equiv,build/equiv-eco1,$(ECO_BUILD)/final.v,-,$(ECO_SYNTH_NETLIST))
+	RTL_FILES="$(ECO_RTL_FILES)" $(call run_equiv,build/equiv-eco1-synth,$(ECO_SYNTH_NETLIST),$(ECO_BUILD)/synth/stages)
+	RTL_FILES="$(ECO_RTL_FILES)" $(call run_equiv,build/equiv-eco1,$(ECO_BUILD)/final.v,-,$(ECO_SYNTH_NETLIST))
 
 # each source net of the change proved equal to its RTL signal, on the base netlist and on the ECO's
 .PHONY: eco-cones
