@@ -1,15 +1,12 @@
 --- a/design.json
 +++ b/design.json
-@@ -79,7 +79,11 @@
+@@ -79,7 +79,8 @@
        "+test=config",
        "+test=malformed",
        "+test=random +seed=1",
 -      "+test=random +seed=2"
 +      "+test=random +seed=2",
-+      "+test=count_limit",
-+      "+test=count_never",
-+      "+test=count_clear",
-+      "+test=identity"
++      "+test=count_limit"
      ]
    },
    "spec": "doc/interface.rst",

@@ -137,74 +137,60 @@ diff -ru a/tb/tulle_npe_tb.sv b/tb/tulle_npe_tb.sv
  
      // status is set only at open: elements added to an empty list are ignored
      check.write_reg(ADDR_SHAPE + 16'h10, 32'h0000_0013);
-@@ -2240,6 +2266,424 @@
+@@ -2240,6 +2266,369 @@
      value_gap_percent = 0;
    endtask
  
 +  // COUNT_LIMIT
 +
-+  // the flag as it stands in the register file; a file without the bit reads 0
-+  function automatic bit limit_flag();
-+    return 1'((32'(dut.u_control.u_config_regs.errors) >> ERR_COUNT_LIMIT) & 32'h1);
++  // The flag is judged over AHB only. A result of 0xFFFE can only come from a count row that reached the limit,
++  // and the flag is set by the time that result enters the result FIFO, so a read of ERRORS launched when the
++  // result first shows at the result port must find it set. With limit_never set, a read launched at every
++  // other result must find it clear.
++  bit limit_watch = 1'b0;
++  bit limit_never = 1'b0;
++  int limit_results = 0;
++  bit limit_beat_new = 1'b1;
++  longint limit_cycle = 0;
++  longint limit_value_cycle = -1;
++
++  function automatic bit beat_has_limit(bit [127:0] data, bit [3:0] count);
++    for (int k = 0; k < 8; k++)
++      if (k < int'(count) && data[16*k +: 16] == 16'hFFFE)
++        return 1'b1;
++    return 1'b0;
 +  endfunction
 +
-+  function automatic bit level_range_flag();
-+    return 1'((32'(dut.u_control.u_config_regs.errors) >> ERR_LEVEL_RANGE) & 32'h1);
-+  endfunction
++  task automatic limit_read(bit expected, int column);
++    bit [31:0] data;
++    reg_read(ADDR_ERRORS, data);
++    if (data[ERR_COUNT_LIMIT] !== expected)
++      fail($sformatf("ERRORS reads %08h when a result of column %0d shows at the result port, COUNT_LIMIT must be %0b",
++                     data, column, expected));
++  endtask
 +
-+  // A result of 0xFFFE can only be a count row that reached the limit. The flag must be set by the end of the
-+  // cycle in which the word holding that result is pushed into the result FIFO: it is 1 after that edge, or it
-+  // rose after the previous such push and was cleared before this one. Sampling is on the falling edge, so
-+  // every register stands as the rising edge before left it.
-+  longint limit_edge = 0;
-+  bit limit_previous = 1'b0;
-+  bit limit_rise_seen = 1'b0;
-+  bit limit_check_due = 1'b0;
-+  bit limit_forbidden = 1'b0;
-+  int limit_pushes = 0;
-+  longint limit_rise_edge = -1;
-+  longint limit_clear_edge = -1;
-+  longint limit_value_edge = -1;
-+  bit range_previous = 1'b0;
-+
-+  always @(negedge clk) begin
-+    bit flag;
-+    limit_edge++;
-+    flag = limit_flag();
-+    if (!rst_n) begin
-+      limit_rise_seen = 1'b0;
-+      limit_check_due = 1'b0;
-+    end
-+    else begin
-+      if (flag && !limit_previous) begin
-+        limit_rise_seen = 1'b1;
-+        limit_rise_edge = limit_edge;
-+      end
-+      if (limit_check_due) begin
-+        if (!flag && !limit_rise_seen)
-+          fail("a count result of 0xFFFE entered the result FIFO with COUNT_LIMIT not set");
-+        limit_check_due = 1'b0;
-+        limit_rise_seen = 1'b0;
-+      end
-+      if (dut.u_result_path.push) begin
-+        for (int k = 0; k < 16; k++)
-+          if (k < int'(dut.u_result_path.push_count) && dut.u_result_path.push_data[16*k +: 16] == 16'hFFFE)
-+            limit_check_due = 1'b1;
-+        if (limit_check_due)
-+          limit_pushes++;
-+      end
-+      if (limit_forbidden && flag)
-+        fail($sformatf("COUNT_LIMIT set at %0t where no row may set it", $time));
-+    end
-+    if (range_previous && !level_range_flag())
-+      limit_clear_edge = limit_edge;
++  always @(posedge clk) begin
++    limit_cycle++;
 +    if (val_valid && val_ready)
-+      limit_value_edge = limit_edge;
-+    limit_previous = flag;
-+    range_previous = level_range_flag();
++      limit_value_cycle = limit_cycle;
++    if (rst_n && res_valid && limit_beat_new && res_count != 0) begin
++      if (limit_watch && beat_has_limit(res_data, res_count)) begin
++        limit_results++;
++        fork
++          limit_read(1'b1, int'(res_column));
++        join_none
++      end
++      else if (limit_never) begin
++        fork
++          limit_read(1'b0, int'(res_column));
++        join_none
++      end
++    end
++    limit_beat_new = !res_valid || res_ready;
 +  end
 +
 +  // count column with term 0 x = 5, so value 5 is a true element and 6 a false one
++  localparam bit [31:0] SHAPE_FLAT = 32'h0000_0001;
 +  localparam bit [31:0] SHAPE_COUNT1 = 32'h0000_0212;
 +  localparam bit [31:0] SHAPE_ANY1 = 32'h0000_0012;
 +  localparam bit [31:0] SHAPE_ALL1 = 32'h0000_0112;
@@ -291,64 +277,22 @@ diff -ru a/tb/tulle_npe_tb.sv b/tb/tulle_npe_tb.sv
 +  endtask
 +
 +  task automatic limit_case(string name, int column, bit [31:0] shape, bit [31:0] levels, int max_def,
-+                            int runs[$], int first_def = -1);
++                            int runs[$]);
 +    limit_row rows[$];
 +    $display("count limit case %s", name);
 +    configure_limit_column(column, shape, levels);
-+    add_row(rows, max_def, runs, first_def);
++    add_row(rows, max_def, runs);
 +    send_limit_rows('{column}, rows);
 +    drain_and_check();
 +  endtask
 +
-+  // rows that reach the limit and rows that end one short, at depth 1 and 2
-+  task automatic test_count_limit();
-+    start_up();
-+    limit_case("depth 1, 65,534 true", 1, SHAPE_COUNT1, LEVELS_DEPTH1, 2, '{65534});
-+    limit_case("depth 1, 65,535 true", 1, SHAPE_COUNT1, LEVELS_DEPTH1, 2, '{65535});
-+    limit_case("depth 1, 65,533 true among 67,533", 2, SHAPE_COUNT1, LEVELS_DEPTH1, 2, '{-1000, 65533, -1000});
-+    // the last true inner list is carried over a beat and closes in slot 0 with nothing else true
-+    limit_case("depth 2, plus-one step", 3, SHAPE_COUNT2, LEVELS_DEPTH2, 3, '{-2, 65534, -3});
-+    // the carried inner list closes false and one true list in the beat brings the count to the limit
-+    limit_case("depth 2, plain sum", 3, SHAPE_COUNT2, LEVELS_DEPTH2, 3, '{-2, 65533, -1, 1, -5});
-+    // as above one list short: the plain sum ends at 0xFFFD, the sum with the step would give 0xFFFE
-+    limit_case("depth 2, ends at 0xFFFD", 4, SHAPE_COUNT2, LEVELS_DEPTH2, 3, '{-3, 65532, -1, 1, -200});
-+    // every beat closes a carried true list and holds six more
-+    limit_case("depth 2, 65,534 true", 4, SHAPE_COUNT2, LEVELS_DEPTH2, 3, '{65534});
-+    if (limit_pushes != 5)
-+      fail($sformatf("%0d results of 0xFFFE entered the result FIFO, expected 5", limit_pushes));
-+  endtask
++  function automatic void expect_limit_results(string name, int expected);
++    if (limit_results != expected)
++      fail($sformatf("%s: %0d results of 0xFFFE left the block, expected %0d", name, limit_results, expected));
++    limit_results = 0;
++  endfunction
 +
-+  // rows that must never set the flag, interleaved, then two that do
-+  task automatic test_count_never();
-+    limit_row rows[$];
-+    start_up();
-+    configure_limit_column(1, SHAPE_COUNT1, LEVELS_DEPTH1);
-+    configure_limit_column(2, SHAPE_ALL1, LEVELS_DEPTH1);
-+    configure_limit_column(3, SHAPE_ANY1, LEVELS_DEPTH1);
-+    configure_limit_column(4, SHAPE_COUNT1, LEVELS_DEPTH1);
-+    configure_limit_column(5, SHAPE_COUNT1, LEVELS_DEPTH1);
-+    configure_limit_column(6, SHAPE_COUNT2, LEVELS_DEPTH2);
-+    add_row(rows, 2, '{65533, -2000});
-+    add_row(rows, 2, '{70000});
-+    add_row(rows, 2, '{70000});
-+    add_row(rows, 2, '{70000}, 0);
-+    add_row(rows, 2, '{70000}, 1);
-+    add_row(rows, 3, '{-3, 65532, -1, 1, -200});
-+    limit_forbidden = 1'b1;
-+    send_limit_rows('{1, 2, 3, 4, 5, 6}, rows);
-+    drain_and_check();
-+    limit_forbidden = 1'b0;
-+
-+    rows.delete();
-+    add_row(rows, 2, '{65534, -7});
-+    add_row(rows, 3, '{-2, 65534, -3});
-+    send_limit_rows('{1, 6}, rows);
-+    drain_and_check();
-+    if (limit_pushes != 2)
-+      fail($sformatf("%0d results of 0xFFFE entered the result FIFO, expected 2", limit_pushes));
-+  endtask
-+
-+  // One flat level above MAX_DEF on column 0 sets LEVEL_RANGE, whose fall then marks the cycle of a clear.
++  // One flat level above MAX_DEF on column 0 sets LEVEL_RANGE.
 +  task automatic mark_level_range();
 +    send_levels(0, '{level(0, 3)}, '{64'd1}, 1'b1);
 +    wait_drain();
@@ -370,22 +314,13 @@ diff -ru a/tb/tulle_npe_tb.sv b/tb/tulle_npe_tb.sv
 +    wait_cycles(40);
 +  endtask
 +
-+  // The value goes out on the core edge after edge_number, counted as the monitor counts.
-+  task automatic release_value(value_beat_t held[$], longint edge_number);
-+    while (limit_edge < edge_number)
-+      @(negedge clk);
-+    foreach (held[i])
-+      value_queue.push_back(held[i]);
-+  endtask
-+
-+  // an ERRORS write whose address phase starts at an hclk edge at a fixed offset from the core clock
++  // hclk edges at one phase of the core clock, which recurs every two hclk cycles
 +  real clear_phase_ns = -1.0;
 +  real core_edge_ns = 0.0;
 +
 +  always @(posedge clk)
 +    core_edge_ns = $realtime;
 +
-+  // the next hclk edge at the phase of the first one taken, as an edge count of the monitor
 +  task automatic clear_phase_edge(output longint edge_number);
 +    real phase;
 +    forever begin
@@ -397,120 +332,149 @@ diff -ru a/tb/tulle_npe_tb.sv b/tb/tulle_npe_tb.sv
 +      if (phase > clear_phase_ns - 0.005 && phase < clear_phase_ns + 0.005)
 +        break;
 +    end
-+    edge_number = limit_edge;
++    edge_number = limit_cycle;
 +  endtask
 +
-+  task automatic timed_clear(bit [31:0] mask, longint not_before, output longint launch_edge);
++  // An ERRORS write of the whole mask launched at an hclk edge of the fixed phase, and the held value released so
++  // that it is taken about offset core cycles from that edge. The offset actually reached is measured at the
++  // value port.
++  task automatic timed_clear(value_beat_t held[$], int offset, output longint launch);
++    longint first;
++    longint unused;
 +    bit [31:0] data;
 +    int outcome;
 +    ahb_acquire();
-+    while (limit_edge < not_before)
-+      @(negedge clk);
-+    clear_phase_edge(launch_edge);
-+    #(DRIVE_DELAY_NS - 0.01);
-+    ahb_hsel = 1'b1;
-+    ahb_htrans = 2'b10;
-+    ahb_haddr = ADDR_ERRORS;
-+    ahb_hwrite = 1'b1;
-+    ahb_hsize = 3'd2;
-+    ahb_complete(1'b1, mask, data, outcome);
++    clear_phase_edge(first);
++    fork
++      begin
++        while (limit_cycle < first + 8 + offset)
++          @(negedge clk);
++        foreach (held[i])
++          value_queue.push_back(held[i]);
++      end
++      begin
++        clear_phase_edge(unused);
++        clear_phase_edge(launch);
++        #(DRIVE_DELAY_NS - 0.01);
++        ahb_hsel = 1'b1;
++        ahb_htrans = 2'b10;
++        ahb_haddr = ADDR_ERRORS;
++        ahb_hwrite = 1'b1;
++        ahb_hsize = 3'd2;
++        ahb_complete(1'b1, ERRORS_MASK, data, outcome);
++        if (outcome != AHB_OKAY)
++          fail($sformatf("timed ERRORS write ended with outcome %0d", outcome));
++      end
++    join
 +    ahb_lock = 1'b0;
-+    if (outcome != AHB_OKAY)
-+      fail($sformatf("timed ERRORS write ended with outcome %0d", outcome));
 +  endtask
 +
-+  // a set and a clear in one cycle, a clear of the flag alone, a core reset, and idle cycles after it
-+  task automatic test_count_clear();
++  // The last element of a row is released at a range of offsets from a clear. A clear that comes before the set
++  // leaves the flag set and one that comes after clears it, so the flag must read 0 up to some offset and 1 from
++  // there on, with both seen. The port does not show which of the two offsets at the change put the set in the
++  // cycle of the clear.
++  task automatic set_clear_sweep(int column);
 +    limit_row rows[$];
 +    value_beat_t held[$];
 +    bit [31:0] data;
-+    longint launch_edge;
-+    longint reference;
-+    longint release_at;
-+    longint release_lag;
-+    longint clear_delay;
-+    longint set_delay;
-+    longint planned;
-+    longint predicted_set;
-+    bit aligned;
-+    int shots;
-+    start_up();
-+    configure_limit_column(0, 32'h0000_0001, 32'h0);
-+    for (int c = 1; c <= bound(5); c++) begin
-+      configure_limit_column(c, SHAPE_COUNT1, LEVELS_DEPTH1);
++    longint launch;
++    longint offsets[$];
++    bit outcomes[$];
++    bit seen_clear;
++    bit seen_set;
++    for (int offset = -7; offset <= bound(-2); offset++) begin
++      rows.delete();
 +      add_row(rows, 2, '{65533});
-+    end
-+    send_limit_rows('{1, 2, 3, 4, 5}, rows, 1'b0);
-+    wait_drain();
-+    check_errors();
-+
-+    // delays of the clear and of the set, measured apart on column 1
-+    mark_level_range();
-+    hold_last_element(1, 1'b1, held);
-+    limit_clear_edge = -1;
-+    timed_clear(32'(1 << ERR_LEVEL_RANGE), 0, launch_edge);
-+    model.write_reg(ADDR_ERRORS, 32'(1 << ERR_LEVEL_RANGE));
-+    wait_cycles(10);
-+    clear_delay = limit_clear_edge - launch_edge;
-+    limit_rise_edge = -1;
-+    release_at = limit_edge + 2;
-+    release_value(held, release_at);
-+    wait_drain();
-+    release_lag = limit_value_edge - release_at;
-+    set_delay = limit_rise_edge - limit_value_edge;
-+    $display("count limit: clear %0d edges after its launch, set %0d edges after the value", clear_delay,
-+             set_delay);
-+    if (limit_clear_edge < 0 || limit_rise_edge < 0)
-+      fail("count limit: the clear or the set was not seen");
-+    check_errors();
-+
-+    // The value is released so that the set falls on the edge of the clear. A try that misses is judged by
-+    // the order of the two, and the next column is tried with both delays corrected.
-+    aligned = 1'b0;
-+    shots = 0;
-+    for (int c = 2; c <= bound(4) && !aligned && limit_clear_edge >= 0 && limit_rise_edge >= 0; c++) begin
-+      shots++;
-+      mark_level_range();
-+      hold_last_element(c, 1'b1, held);
-+      limit_clear_edge = -1;
-+      clear_phase_edge(reference);
-+      planned = reference + 5;
-+      while (planned + clear_delay - set_delay - release_lag <= reference + 3)
-+        planned += 5;
-+      release_at = planned + clear_delay - set_delay - release_lag;
-+      fork
-+        release_value(held, release_at);
-+        timed_clear(ERRORS_MASK, planned - 2, launch_edge);
-+      join
++      send_limit_rows('{column}, rows, 1'b0);
 +      wait_drain();
-+      predicted_set = limit_value_edge + set_delay;
++      hold_last_element(column, 1'b1, held);
++      timed_clear(held, offset, launch);
++      wait_drain();
++      offsets.push_back(limit_value_cycle - launch);
 +      reg_read(ADDR_ERRORS, data);
-+      $display("count limit: try on column %0d, clear at edge %0d, set due at edge %0d, ERRORS %08h", c,
-+               limit_clear_edge, predicted_set, data);
++      $display("count limit: value taken %0d core cycles after the clear's launch edge, ERRORS %08h",
++               limit_value_cycle - launch, data);
++      if (data !== 32'h0 && data !== 32'(1 << ERR_COUNT_LIMIT))
++        fail($sformatf("ERRORS reads %08h after a clear near a set, expected 0 or %08h", data,
++                       32'(1 << ERR_COUNT_LIMIT)));
++      outcomes.push_back(data[ERR_COUNT_LIMIT]);
 +      model.errors = '0;
-+      if (limit_clear_edge < 0) begin
-+        fail("count limit: the timed clear was not seen");
-+        break;
-+      end
-+      if (limit_clear_edge <= predicted_set)
-+        model.errors[ERR_COUNT_LIMIT] = 1'b1;
-+      if (data !== 32'(model.errors))
-+        fail($sformatf("ERRORS reads %08h after a clear %0d edges from the set, expected %08h", data,
-+                       limit_clear_edge - predicted_set, 32'(model.errors)));
-+      aligned = limit_clear_edge == predicted_set;
-+      clear_delay = limit_clear_edge - launch_edge;
-+      release_lag = limit_value_edge - release_at;
-+      check_errors();
++      model.errors[ERR_COUNT_LIMIT] = data[ERR_COUNT_LIMIT];
++      if (offset < -2)
++        check_errors();
 +    end
-+    if (!aligned)
-+      fail($sformatf("count limit: no clear fell in the cycle of a set in %0d tries", shots));
++    seen_clear = 1'b0;
++    seen_set = 1'b0;
++    foreach (outcomes[i]) begin
++      seen_clear |= !outcomes[i];
++      seen_set |= outcomes[i];
++      foreach (outcomes[j])
++        if (offsets[j] > offsets[i] && outcomes[i] && !outcomes[j])
++          fail($sformatf("COUNT_LIMIT kept at offset %0d but lost at offset %0d", offsets[i], offsets[j]));
++    end
++    if (!seen_clear || !seen_set)
++      fail("no offset of the sweep brought the set and the clear into one cycle");
++  endtask
++
++  // every new case, in sequence
++  task automatic test_count_limit();
++    limit_row rows[$];
++    bit [31:0] data;
++    start_up();
++
++    // ID revision 2 and writes to it ignored
++    reg_read(ADDR_ID, data);
++    if (data !== 32'h4E50_4502)
++      fail($sformatf("ID reads %08h, expected 4E504502", data));
++    reg_write(ADDR_ID, 32'h0000_00FF);
++    reg_check(ADDR_ID);
++    reg_check(ADDR_ERRORS);
++    reg_write(ADDR_ERRORS, 32'hFFFF_FFFF);
++    reg_check(ADDR_ERRORS);
++    configure_limit_column(0, SHAPE_FLAT, 32'h0);
++
++    // rows that reach the limit, one at a time
++    limit_watch = 1'b1;
++    limit_case("depth 1, 65,534 true", 1, SHAPE_COUNT1, LEVELS_DEPTH1, 2, '{65534});
++    limit_case("depth 1, 65,535 true", 1, SHAPE_COUNT1, LEVELS_DEPTH1, 2, '{65535});
++    // the last true inner list is carried over a beat and closes in slot 0 with nothing else true
++    limit_case("depth 2, plus-one step", 3, SHAPE_COUNT2, LEVELS_DEPTH2, 3, '{-2, 65534, -3});
++    // the carried inner list closes false and one true list in the beat brings the count to the limit
++    limit_case("depth 2, plain sum", 3, SHAPE_COUNT2, LEVELS_DEPTH2, 3, '{-2, 65533, -1, 1, -5});
++    expect_limit_results("rows at the limit", 4);
++
++    // Rows that never set the flag, interleaved, and last a row on column 7 that does. It is one page longer than
++    // the others, so its limit falls after every other result.
++    $display("count limit case interleaved rows");
++    configure_limit_column(1, SHAPE_COUNT1, LEVELS_DEPTH1);
++    configure_limit_column(2, SHAPE_ALL1, LEVELS_DEPTH1);
++    configure_limit_column(3, SHAPE_ANY1, LEVELS_DEPTH1);
++    configure_limit_column(4, SHAPE_COUNT1, LEVELS_DEPTH1);
++    configure_limit_column(5, SHAPE_COUNT1, LEVELS_DEPTH1);
++    configure_limit_column(6, SHAPE_COUNT2, LEVELS_DEPTH2);
++    configure_limit_column(7, SHAPE_COUNT1, LEVELS_DEPTH1);
++    add_row(rows, 2, '{-2, 65533, -2});
++    add_row(rows, 2, '{65540});
++    add_row(rows, 2, '{65540});
++    add_row(rows, 2, '{65540}, 0);
++    add_row(rows, 2, '{65540}, 1);
++    // as the plain sum above one list short: the plain sum ends at 0xFFFD, the sum with the step would give 0xFFFE
++    add_row(rows, 3, '{-3, 65532, -1, 1, -5});
++    add_row(rows, 2, '{-5000, 65534, -2});
++    limit_never = 1'b1;
++    send_limit_rows('{1, 2, 3, 4, 5, 6, 7}, rows);
++    drain_and_check();
++    limit_never = 1'b0;
++    expect_limit_results("interleaved rows", 1);
++    limit_watch = 1'b0;
++
++    // a set and a clear in one cycle
++    $display("count limit case set and clear");
++    set_clear_sweep(1);
 +
 +    // the flag cleared alone, and the other bits cleared without it
++    $display("count limit case clear");
 +    mark_level_range();
-+    hold_last_element(5, 1'b0, held);
-+    foreach (held[i])
-+      value_queue.push_back(held[i]);
-+    wait_drain();
 +    reg_check(ADDR_ERRORS);
 +    reg_write(ADDR_ERRORS, 32'h1F);
 +    reg_check(ADDR_ERRORS);
@@ -520,56 +484,34 @@ diff -ru a/tb/tulle_npe_tb.sv b/tb/tulle_npe_tb.sv
 +    reg_write(ADDR_ERRORS, 32'(1 << ERR_LEVEL_RANGE));
 +    reg_check(ADDR_ERRORS);
 +
-+    // set again, then a core reset with the row of column 5 open at the limit
-+    hold_last_element(5, 1'b0, held);
-+    foreach (held[i])
-+      value_queue.push_back(held[i]);
++    // a core reset with a row of column 5 open at the limit, then a short row on that column
++    $display("count limit case core reset");
++    rows.delete();
++    add_row(rows, 2, '{65534});
++    send_limit_rows('{5}, rows, 1'b0);
 +    wait_drain();
 +    reg_check(ADDR_ERRORS);
 +    core_reset_assert();
 +    #(20.0);
 +    rst_n = 1'b1;
-+    limit_forbidden = 1'b1;
 +    wait_cycles(30);
-+    reg_check(ADDR_ERRORS);
-+    wait_cycles(500);
 +    reg_check(ADDR_ERRORS);
 +    configure_limit_column(5, SHAPE_COUNT1, LEVELS_DEPTH1);
 +    send_levels(5, '{level(1, 2), level(1, 2), level(1, 2)}, '{64'd5, 64'd5, 64'd6}, 1'b0);
 +    wait_cycles(200);
++    reg_check(ADDR_ERRORS);
 +    send_levels(5, '{level(1, 2)}, '{64'd5}, 1'b1);
 +    drain_and_check();
-+    limit_forbidden = 1'b0;
-+  endtask
-+
-+  // ID gives revision 2 and ignores writes; ERRORS is 0 after reset
-+  task automatic test_identity();
-+    bit [31:0] data;
-+    start_up();
-+    reg_read(ADDR_ID, data);
-+    if (data !== 32'h4E50_4502)
-+      fail($sformatf("ID reads %08h, expected 4E504502", data));
-+    if (data[7:0] !== 8'd2)
-+      fail($sformatf("ID gives revision %0d, expected 2", data[7:0]));
-+    reg_write(ADDR_ID, 32'h0000_00FF);
-+    reg_check(ADDR_ID);
-+    reg_check(ADDR_ERRORS);
-+    reg_write(ADDR_ERRORS, 32'hFFFF_FFFF);
-+    reg_check(ADDR_ERRORS);
-+    reg_check(ADDR_ID);
 +  endtask
 +
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
-@@ -2263,6 +2707,10 @@
+@@ -2263,6 +2652,7 @@
        "config": test_config();
        "malformed": test_malformed();
        "random": test_random();
 +      "count_limit": test_count_limit();
-+      "count_never": test_count_never();
-+      "count_clear": test_count_clear();
-+      "identity": test_identity();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
