@@ -24,3 +24,15 @@ tulle_npe,setup_slack_ns,0.056423
 tulle_npe,synth_cells,51906
 tulle_npe,timed_endpoints,44640
 tulle_npe,wire_length_um,480110
+tulle_npe_eco1,cell_area_um2,8732.36
+tulle_npe_eco1,core_area_um2,28665
+tulle_npe_eco1,die_area_um2,30181
+tulle_npe_eco1,excepted_endpoints,376
+tulle_npe_eco1,exceptions,16
+tulle_npe_eco1,hold_slack_ns,0.014135
+tulle_npe_eco1,max_delays_ns,1
+tulle_npe_eco1,period_ns,1
+tulle_npe_eco1,setup_slack_ns,0.056423
+tulle_npe_eco1,synth_cells,51990
+tulle_npe_eco1,timed_endpoints,44646
+tulle_npe_eco1,wire_length_um,480535
