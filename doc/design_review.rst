@@ -250,26 +250,31 @@ Bench runs are named by their ``+test`` argument.
        the count step, and the context registers without reset feed them in idle cycles, so a tap of one compare
        flags the wrong rows.
      - high
-     - The set is a valid beat of a count column with an open depth-1 list and the compare that the step selects,
-       registered once near the reducer (``eco/rtl.patch``). In the gates it is the AND of two merged compare nets
-       whose frozen term drops out with the open-list term (``eco/count_limit.rst``).
-     - ``make eco-cones`` (the set net proved against the RTL expression); the bench cases of ``eco/tb.patch`` are
-       a draft that the sign-off design check does not yet accept (signoff/pending)
+     - The set is a valid beat of a count column whose row was open before the beat, with an open depth-1 list and
+       the compare that the step selects, registered once near the reducer (``eco/rtl.patch``). The row term keeps
+       the context store, which has no reset, from setting the flag on the first beat of a row after a core reset.
+       In the gates it is the AND of two merged compare nets whose frozen term drops out with the open-list term
+       (``eco/count_limit.rst``).
+     - ``make eco-cones`` (the set net proved against the RTL expression, and the open lists without the row term
+       seen to fail); the bench run ``count_limit`` of ``eco/tb.patch``, whose core-reset case failed on the first
+       RTL patch
    * - W2
      - The routed netlist is flat and restructured, so no net carries the compares, the clear decode or the read
        selects by name.
      - high
      - Each source net was found by simulation signatures and its cone proved against the RTL signal with a SAT
        solver; the change is written per spare group with gate count and wire length before the patch was fixed:
-       16 gates and 2 flops in groups 5, 6 and 13.
+       19 gates and 3 flops in groups 5, 6, 13 and 14.
      - ``make eco-cones``, with three wrong nets that must fail; sign-off ``equiv`` and ``rtl`` on the ECO layout
    * - W3
      - The spare flop has only QN, and using a group's gates can leave a tie cell without a load.
      - low
      - Each flop holds its RTL register's value on D and its QN net carries the complement to the gates and on to
-       the next scan input. No tie cell loses every load in this change. The ECO stage removes a tie net that
+       the next scan input; the row-state flop takes its D through a spare inverter for that. No tie cell loses
+       every load in this change. The ECO stage removes a tie net that
        loses all its loads, and the open output of its tie cell is taken like the other spares' open outputs.
-     - sign-off ``structure`` 7 of 7 on the ECO layout; ``make scan-sim`` on the patched netlist
+     - sign-off ``structure`` 7 of 7 on the ECO layout; ``make scan-sim`` on the patched netlist; the spare report
+       of ``make handoff-reports`` against ``eco/count_limit.tsv``
    * - W4
      - The base rebuild was not pinned: eight threads in the release run against a default of four, no hash of the
        released DEF or GDS.

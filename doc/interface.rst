@@ -222,7 +222,8 @@ closing depth-2 list adds, and the bit is set at the latest on the edge on which
 FIFO. It is set only while the row's depth-1 list is open, neither null nor empty. A row that ends at ``0xFFFD``, a
 row whose depth-1 list is null or empty, and any row of an any or all column never set it, whatever their number of
 elements. Like every sticky bit it stays set until a write of 1 to it or a core reset, and a write that clears it in
-the cycle of a new set leaves it set.
+the cycle of a new set leaves it set. Each later beat of a row whose count stands at ``0xFFFE`` sets it again, so a
+clear while such a row is still open can be followed by a new set before the row ends.
 
 The following example has D = 2, ``PRESENT_1`` = 1, ``ELEMENT_1`` = 2, ``PRESENT_2`` = 3, ``ELEMENT_2`` = 4,
 ``MAX_DEF`` = 5, any at depth 2 and all at depth 1, and the term x = 5. The row ``[[5, 1, 1], [5]]`` has the levels
