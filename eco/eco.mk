@@ -69,6 +69,13 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/eco.o
 eco-views: $(ECO_FINAL_FILES) $(ECO_SYNTH_NETLIST)
 	$(ECO_MAKE) views
 
+# committed copies of the ECO layout's functional timing views, which differ from release 1.1's; its abstract is the
+# same and stays in views/
+.PHONY: eco-update-views
+eco-update-views: eco-views
+	@mkdir -p views/eco1
+	cp $(foreach corner,$(VIEW_CORNERS),$(ECO_BUILD)/views/$(TOP)_$(corner).lib) views/eco1/
+
 # the project's own checks on the ECO layout, all run, any failure failing the target
 eco-checks: $(ECO_FINAL_FILES) $(ECO_SYNTH_NETLIST)
 	status=0; \

@@ -127,21 +127,21 @@ patch = "tests/faults/first_transfer_after_reset.patch"
 build = "make eco-source"
 fails = "bench:run/test=fabric_reset"
 
-# committed hand-off views
+# committed hand-off views: the abstract of release 1.1, and the timing views of the ECO layout
 [[rebuilt]]
 committed = "views/tulle_npe.lef"
 built = "$flow/eco1/views/tulle_npe.lef"
 
 [[rebuilt]]
-committed = "views/tulle_npe_slow.lib"
+committed = "views/eco1/tulle_npe_slow.lib"
 built = "$flow/eco1/views/tulle_npe_slow.lib"
 
 [[rebuilt]]
-committed = "views/tulle_npe_typical.lib"
+committed = "views/eco1/tulle_npe_typical.lib"
 built = "$flow/eco1/views/tulle_npe_typical.lib"
 
 [[rebuilt]]
-committed = "views/tulle_npe_fast.lib"
+committed = "views/eco1/tulle_npe_fast.lib"
 built = "$flow/eco1/views/tulle_npe_fast.lib"
 
 # fabric reset release, timed on hclk with the AHB-Lite input budget, since AHB releases HRESETn synchronously to
