@@ -62,7 +62,8 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/eco.o
   TB_DIR=$(ECO_SOURCE)/tb UTILIZATION_STAGE=../scan_swap SIGNOFF_REPORT=build/signoff/$(TOP)_eco1/report.json \
   VIEWS=$(ECO_BUILD)/views VIEW_CHECK_DIR=$(ECO_BUILD)/views/check ABSTRACT_LEF=$(ECO_BUILD)/views/$(TOP).lef \
   CHECKS_DIR=$(ECO_BUILD)/checks FAULT_DB=$(ECO_BUILD)/final.odb DECAP_LAYOUT=$(ECO_BUILD)/final.odb \
-  SPARE_CHANGES=$(ECO_CHANGES) \
+  SPARE_CHANGES=$(ECO_CHANGES) CORRELATION_SIGNOFF=build/signoff/$(TOP)_eco1 \
+  WAKE_DECAP=$(ECO_BUILD)/checks/decap/decap_totals.txt \
   CORRELATION_SPEF=$(ECO_BUILD)/final.spef CORRELATION_REPORT=$(ECO_BUILD)/checks/timing_correlation.rpt \
   WAKE_POWER=$(ECO_BUILD)/views/$(TOP)_idle_power.rpt WAKE_REPORT=$(ECO_BUILD)/checks/wake_droop.rpt \
   XCHECK_DIR=$(ECO_BUILD)/sim-x SCAN_DIR=$(ECO_BUILD)/scan-sim
