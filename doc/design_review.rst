@@ -301,5 +301,10 @@ Bench runs are named by their ``+test`` argument.
      - The record called closure on the flow's figure safe, though the flow reads SRAM-input hold kinder than
        sign-off, and the register-class gap grew without a split.
      - low
-     - Not yet redone on the ECO layout; ``make timing-correlation`` runs in the ECO's own checks.
-     - open
+     - The correlation is given per class for setup and hold on the ECO layout. The flow reads every setup class
+       tighter than sign-off, and hold kinder by up to 1.6 ps in five classes (SRAM inputs 1.5 ps, the root gate's
+       enable 1.6 ps), which the flow's extraction makes: with the sign-off extraction every hold class but the
+       port outputs agrees within 0.2 ps. The register class keeps 12.7 ps of its 21.5 ps of setup on the sign-off
+       extraction, at a different worst endpoint of the same range term, and its median falls from 10.6 to 0.4 ps.
+     - ``make timing-correlation`` on the ECO layout, and again with ``CORRELATION_SPEF`` set to the sign-off
+       extraction (doc/release_1.2.rst)

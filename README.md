@@ -74,36 +74,45 @@ The RTL change is `eco/rtl.patch` and the bench change `eco/tb.patch` with `eco/
 copies of `rtl/`, `tb/` and `design.json` in `build/flow/eco1/source` (`make eco-source`), whose resynthesized
 netlist is the equivalence reference (`make eco-synth`). `rtl/`, `tb/`, `constraints/`, the base flow's stage scripts
 and `signoff/tulle_npe.toml` are as released. `make base` rebuilds release 1.1 at eight threads and fails unless
-its DEF and GDS match `eco/base.sha256`. A four-thread build of `315e9c6` on another machine gave the released DEF
+its DEF and GDS match `eco/base.sha256`; a four-thread build of `315e9c6` on another machine gave the released DEF
 byte for byte (`1a4466b4...`). `make eco-layout` runs the `eco_spares` stage on that base with
-`eco/count_limit.tsv`: 16 spare gates and 2 spare flops in groups 5, 6 and 13, 40 nets routed again on M2 to M6,
-and nothing changed on V6 and above. The figures below are from the layouts of `54f98f8`, made in the build folder of
-the session rather than a clean clone ([runs/eco1_first.rst](runs/eco1_first.rst)).
+`eco/count_limit.tsv`: 19 spare gates and 3 spare flops in groups 5, 6, 13 and 14, 46 nets routed again on M2 to
+M6, and nothing changed on V6 and above. The set is qualified by the row being open before the beat, since the
+carry stage's context store keeps a column's last row across a core reset; the first change lacked that term, and
+its layout ([runs/eco1_first.rst](runs/eco1_first.rst)) carries the fault. [doc/release_1.2.rst](doc/release_1.2.rst)
+gives the change, the timing by class and the frozen figures; [runs/eco1_second.rst](runs/eco1_second.rst) the runs.
 
-| item | result |
-|---|---|
-| base rebuild | DEF and GDS equal to release 1.1 (`make base`) |
-| cells added, removed, moved, resized | 0, 0, 0, 0 (sign-off goals on the frozen figures) |
-| nets rerouted | 40 of at most 40, all on M2 to M6; frozen layers V6 to Pad unchanged (sign-off `frozen` 14 of 14) |
-| equivalence with the patched RTL | sign-off `equiv` 6 of 6 and `rtl` 6 of 6; source nets proved one by one (`make eco-cones`) |
-| flow timing after the change | setup 34.9 ps (func, SS), hold 14.8 ps (FF), as on the base; shift setup 664.5 ps |
-| sign-off checks of the ECO layout | see [runs/eco1_first.rst](runs/eco1_first.rst) |
+The figures below come from the clean clone of `1429295` (base, ECO layout and views rebuilt by `make signoff`)
+and the session build, whose base and ECO DEF are the same byte for byte; the run of each is named.
 
-Open in release 1.2, listed in `signoff/pending`:
+| item | result | run |
+|---|---|---|
+| base rebuild | DEF `1a4466b4...` and GDS `dd891f69...` equal to release 1.1 | `make base`, clean clone of `1429295` |
+| ECO layout | DEF `f4ef0536...`, the same in the session build and the clean clone | `make eco-layout` |
+| cells added, removed, moved, resized | 0, 0, 0, 0 | sign-off `frozen` 14 of 14 and goals |
+| nets rerouted | 46 of at most 46, on M2 to M6; V6 to Pad unchanged | sign-off `frozen`, `eco_spares` report |
+| spares used | 19 gates and 3 flops of 408 spare cells, groups 5, 6, 13 and 14 | `eco/count_limit.rst` |
+| sign-off timing | setup +56.4 ps (SS), hold +14.1 ps (FF), shift setup +670.0 ps, as release 1.1 but shift (+676.9) | sign-off `slack` 48 of 48, session build |
+| flow timing | setup 34.9 ps, hold 14.8 ps, shift 664.5 ps (671.4 on the base) | `eco_spares` stage, `make timing-classes` |
+| equivalence | sign-off `equiv` 6 of 6 and `rtl` 6 of 6; patched RTL against its synthesis proved by the equivalence tool; routed against synthesized netlist no answer | session build |
+| bench | 12 runs, 16 of 16 items; `count_limit` run in 2.6 s | sign-off `bench`, session build |
+| coverage | 99.68% lines, 99.08% branches | sign-off `coverage`, session build |
+| own checks | rules 0, 0, 0; utilization 52.00%; SLVT 2.32%; sim-x, scan shift 16 of 16, abstract 8 of 8, views SDC and timing, timing classes, decap figures and idle power 0.7% (estimate) pass | `make eco-checks` in the clean clone |
 
-- The bench test `count_clear` fails on the patched RTL. After a core reset the context store of the carry stage,
-  which has no reset, still holds a count of `0xFFFE`, and the first beat of a new row sets `COUNT_LIMIT` from it.
-  The set must also be qualified by the reducer's `row_open` state of the column, which means a change of the RTL
-  patch and of the gates (the case W1 of the design review warned of stale context). The layout of this record
-  carries that fault.
-- The bench patch reaches inside the design (the `ERRORS` register and the result FIFO's push) and adds four runs,
-  15 against at most 12, so the sign-off design check fails and the netlist benches do not build.
-- The project's own equivalence run of the change (`make eco-equiv`) gave no answer within its wall budget.
-- The mutant run of the ECO configuration does not build its bench, for the same reason.
-- No release run of the ECO configuration was made, and its record rows and the own checks on the ECO layout were
-  not yet run in full. The views built from the ECO layout equal the committed ones (`rebuilt` 4 of 4).
-- CI now runs the function checks on the patched copy; its time after this change was not measured, and the patched
-  bench took much longer to build than release 1.1's while the machine was shared.
+Open in release 1.2:
+
+- `make eco-equiv` proves the patched RTL equal to its synthesized netlist, but the second proof, of the routed ECO
+  netlist against that netlist, gave no answer (no differing point; the 21 free spare flops have no partner). The
+  sign-off command's `equiv` and `rtl` checks pass on the ECO layout, and `make eco-cones` proves every net of the
+  change. Listed in `signoff/pending`.
+- `signoff run --release --record` is refused, so the first release target on the clean clone ran no sign-off; its
+  own checks passed except the three that read the sign-off report. See doc/release_1.2.rst for the release run.
+- The bench model sets `COUNT_LIMIT` only on a true element, where the RTL sets it on every beat of a row whose
+  count stands at `0xFFFE`; no test reaches a row held at the limit after a clear. The flag's timing is judged by an
+  AHB read launched when the row's result appears, which would also pass a set a few cycles after the FIFO entry.
+  The depth-2 case with 65,534 true elements was left out of the run to stay within the bench's watchdog.
+- Each build of the patched bench takes about 27 minutes. CI passed in 2,460 s with the draft bench; its time with
+  the merged bench was not measured.
 
 ## Open items and known weaknesses
 
