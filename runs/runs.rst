@@ -172,3 +172,14 @@ routed as the stage says. ``signoff.csv`` holds the main figures of the last who
      - none (40 nets routed, frozen layers unchanged)
      - 0
      - 8,732
+   * - :doc:`eco1_second`
+     - ``1429295`` to ``2ff40a6``, session build and clean clone
+     - release 1.2 change with the row state, sign-off by check groups with the record, release sign-off not
+       finished in the session
+     - 60,159
+     - +56.4 (sign-off)
+     - 0
+     - +14.1 (sign-off)
+     - none (46 nets routed, frozen layers unchanged)
+     - 0
+     - 8,732
