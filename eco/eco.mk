@@ -85,12 +85,28 @@ eco-checks: $(ECO_FINAL_FILES) $(ECO_SYNTH_NETLIST)
 	$(ECO_MAKE) -k $(SIGNOFF_LATE_CHECKS) || status=1; \
 	exit $$status
 
-# the patched routed netlist against the patched RTL, in two proofs: the RTL against its own synthesis, and that
-# netlist against the routed one, whose registers keep the names of synthesis
-.PHONY: eco-equiv
-eco-equiv: $(ECO_BUILD)/final.v $(ECO_SYNTH_NETLIST)
+# the patched RTL against its own synthesis, then against the routed ECO netlist, whose registers keep the names of
+# synthesis but for the three spare flops of the change: the table names them, and the proof takes that as search
+# hints, which it does not believe
+ECO_REGISTERS := eco/count_limit_registers.tsv
+ECO_HINTS := $(ECO_BUILD)/equiv_hints
+.PHONY: eco-equiv eco-equiv-fails
+eco-equiv: $(ECO_BUILD)/final.v $(ECO_SYNTH_NETLIST) $(ECO_REGISTERS)
 	RTL_FILES="$(ECO_RTL_FILES)" $(call run_equiv,build/equiv-eco1-synth,$(ECO_SYNTH_NETLIST),$(ECO_BUILD)/synth/stages)
-	RTL_FILES="$(ECO_RTL_FILES)" $(call run_equiv,build/equiv-eco1,$(ECO_BUILD)/final.v,-,$(ECO_SYNTH_NETLIST))
+	$(call run_equiv_hints,$(ECO_BUILD)/synth/stages,$(ECO_HINTS),$(ECO_REGISTERS),$(ECO_BUILD)/final.v)
+	RTL_FILES="$(ECO_RTL_FILES)" $(call run_equiv,build/equiv-eco1,$(ECO_BUILD)/final.v,$(ECO_HINTS))
+
+# the second proof must not pass against a copy of the patched RTL that keeps the ID of release 1.1
+ECO_SPOILED := $(ECO_BUILD)/equiv_spoiled
+eco-equiv-fails: $(ECO_BUILD)/final.v $(ECO_SYNTH_NETLIST) $(ECO_REGISTERS)
+	rm -rf $(ECO_SPOILED) && mkdir -p $(ECO_SPOILED) && cp -r $(ECO_SOURCE)/rtl $(ECO_SPOILED)/
+	sed -i "s/32'h4E50_4502/32'h4E50_4501/" $(ECO_SPOILED)/rtl/npe_config_regs.sv
+	grep -q "32'h4E50_4501" $(ECO_SPOILED)/rtl/npe_config_regs.sv
+	$(call run_equiv_hints,$(ECO_BUILD)/synth/stages,$(ECO_HINTS),$(ECO_REGISTERS),$(ECO_BUILD)/final.v)
+	@if RTL_FILES="$(subst $(ECO_SOURCE)/rtl/,$(ECO_SPOILED)/rtl/,$(ECO_RTL_FILES))" \
+	  $(call run_equiv,build/equiv-eco1-fails,$(ECO_BUILD)/final.v,$(ECO_HINTS)); then \
+	  echo "eco-equiv-fails: the routed ECO netlist passed against an RTL with the ID of release 1.1"; exit 1; fi
+	@echo "eco-equiv-fails: the proof does not pass against an RTL with the ID of release 1.1, as it must"
 
 # each source net of the change proved equal to its RTL signal, on the base netlist and on the ECO's
 .PHONY: eco-cones
