@@ -77,12 +77,13 @@ eco-update-views: eco-views
 	@mkdir -p views/eco1
 	cp $(foreach corner,$(VIEW_CORNERS),$(ECO_BUILD)/views/$(TOP)_$(corner).lib) views/eco1/
 
-# the project's own checks on the ECO layout, all run, any failure failing the target
+# the project's own checks on the ECO layout and the proof of its netlist, all run, any failure failing the target
 eco-checks: $(ECO_FINAL_FILES) $(ECO_SYNTH_NETLIST)
 	status=0; \
 	$(ECO_MAKE) -k -j $(SIGNOFF_CHECK_JOBS) $(SIGNOFF_CHECKS) SCAN_STAGE=final POWER_STAGE=final \
 	  THREADS=$(SIGNOFF_CHECK_THREADS) || status=1; \
 	$(ECO_MAKE) -k $(SIGNOFF_LATE_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory eco-equiv THREADS=$(SIGNOFF_CHECK_THREADS) || status=1; \
 	exit $$status
 
 # the patched RTL against its own synthesis, then against the routed ECO netlist, whose registers keep the names of
