@@ -265,7 +265,9 @@ Bench runs are named by their ``+test`` argument.
      - Each source net was found by simulation signatures and its cone proved against the RTL signal with a SAT
        solver; the change is written per spare group with gate count and wire length before the patch was fixed:
        19 gates and 3 flops in groups 5, 6, 13 and 14.
-     - ``make eco-cones``, with three wrong nets that must fail; sign-off ``equiv`` and ``rtl`` on the ECO layout
+     - ``make eco-cones``, with three wrong nets that must fail; sign-off ``equiv`` and ``rtl`` on the ECO layout;
+       ``make eco-equiv`` (the routed ECO netlist proved equal to the patched RTL, with the three spare flops named
+       as search hints) and ``make eco-equiv-fails``
    * - W3
      - The spare flop has only QN, and using a group's gates can leave a tie cell without a load.
      - low

@@ -235,8 +235,13 @@ first RTL patch. The four-state run reads ``ERRORS`` and ``ID`` known after rese
      - 11 source and 6 new nets proved, 4 wrong nets fail
      - session build
    * - ``make eco-equiv``
-     - patched RTL equal to its synthesis; no answer for the routed netlist against that netlist
-     - session build
+     - patched RTL equal to its synthesis and to the routed ECO netlist (47 s at two threads), with the change's three
+       spare flops named as search hints (``eco/count_limit_registers.tsv``)
+     - session build, ``7dcae4a``
+   * - ``make eco-equiv-fails``
+     - the proof does not pass against the patched RTL with release 1.1's ``ID`` (no answer in 300 s, the two ``ID``
+       bits undecided)
+     - session build, ``ff9bb88``
 
 Differences from release 1.1
 ----------------------------
@@ -267,16 +272,15 @@ Differences from release 1.1
      - M2 to M6 and V1 to V5 on the 46 nets
    * - views
      - committed in ``views/``
-     - within the rebuilt check's tolerance of the committed ones, which stay
+     - the abstract of ``views/``; the functional timing views in ``views/eco1`` (``make eco-update-views``)
 
 Open items
 ----------
 
 - No release sign-off verdict: the run above did not finish. ``make signoff SIGNOFF_FLAGS=--release`` on a clean
   clone, with the record now committed, is the release run still to be made.
-- ``make eco-equiv``: the routed ECO netlist against the patched synthesis gave no answer (no differing point, the
-  21 free spare flops without a partner); the patched RTL against that synthesis is proved, and the sign-off
-  command's ``equiv`` and ``rtl`` pass. Listed in ``signoff/pending``.
+- ``make eco-equiv-fails`` shows the proof failing on a wrong ``ID`` by giving no answer, not by a difference: a read
+  of ``ID`` lies many cycles deep behind the AHB crossing.
 - The bench model sets ``COUNT_LIMIT`` only on a true element, where the RTL sets it on every beat of a row that
   stands at ``0xFFFE``; no test reaches such a row after a clear. The flag's timing is judged by an AHB read that
   starts when the row's result appears at the port, which would also accept a set a few cycles after the result

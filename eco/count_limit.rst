@@ -297,9 +297,17 @@ The netlist patched by the first choice of source nets was given to the project'
 (``equiv: FAIL``, no proof within the wall budget) twice: with the stages of the patched synthesis as hints (900 s,
 four threads) and with the stages of release 1.1 (1,200 s, two threads). Both runs found no counterexample and left
 585 registers without a partner, the first suspects lying in the term table, which the change does not touch. The
-same script proved the routed netlist of release 1.1 equal to the RTL of 1.1 in about a minute. ``make eco-equiv``
-runs it on the routed ECO netlist. The sign-off command's ``equiv`` and ``rtl`` checks both passed on the routed ECO
-layout (6 of 6 items each, runs/eco1_first.rst).
+same script proved the routed netlist of release 1.1 equal to the RTL of 1.1 in about a minute. The sign-off
+command's ``equiv`` and ``rtl`` checks both passed on the routed ECO layout (6 of 6 items each, runs/eco1_first.rst).
+
+The routed netlist keeps the register names of the release 1.1 synthesis, except for the three registers that the
+change adds, which are spare flops. ``count_limit_registers.tsv`` names them: ``errors[5]`` is ``spare_05_flop_1``,
+``count_limit`` is ``spare_06_flop_1`` and ``summary_info[0]`` (the row state) is ``spare_14_flop_1``. ``make
+eco-equiv`` gives the equivalence tool the patched synthesis's stages with those three registers given their spare
+flops, as search hints that it does not believe, and proves the patched RTL equal to its synthesis and to the
+routed ECO netlist of the second change (47 s for both at two threads). Against a copy of the patched RTL that keeps
+the ID of release 1.1, ``make eco-equiv-fails`` does not pass: the tool gives no answer in its 300 s, with the two
+ID bits as the only undecided points.
 
 The scan shift of the patched netlist (``make scan-sim``) passed on all sixteen chains (``scan-sim: PASS``, no wrong
 bit in any chain), so the used spare flops still shift.
@@ -307,7 +315,8 @@ bit in any chain), so the used spare flops still shift.
 Open items
 ----------
 
-* The project's own equivalence run of the whole change has not passed (see above); the sign-off command's passed.
+* The proof against the RTL with the wrong ID ends without an answer rather than with a difference, since a read of
+  ``ID`` lies many cycles deep behind the AHB crossing.
 * The instance names in the file are those of the netlist. The database holds the same names with the brackets
   escaped (``response_rdata\[0\]``), and the ECO stage finds either.
 * The three D nets of ``response_rdata`` that the change leaves in place now drive only the new gates.

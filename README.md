@@ -94,17 +94,15 @@ and the session build, whose base and ECO DEF are the same byte for byte; the ru
 | spares used | 19 gates and 3 flops of 408 spare cells, groups 5, 6, 13 and 14 | `eco/count_limit.rst` |
 | sign-off timing | setup +56.4 ps (SS), hold +14.1 ps (FF), shift setup +670.0 ps, as release 1.1 but shift (+676.9) | sign-off `slack` 48 of 48, session build |
 | flow timing | setup 34.9 ps, hold 14.8 ps, shift 664.5 ps (671.4 on the base) | `eco_spares` stage, `make timing-classes` |
-| equivalence | sign-off `equiv` 6 of 6 and `rtl` 6 of 6; patched RTL against its synthesis proved by the equivalence tool; routed against synthesized netlist no answer | session build |
+| equivalence | sign-off `equiv` 6 of 6 and `rtl` 6 of 6; `make eco-equiv` proves the patched RTL equal to its synthesis and to the routed ECO netlist (47 s) | session build, `7dcae4a` |
 | bench | 12 runs, 16 of 16 items; `count_limit` run in 2.6 s | sign-off `bench`, session build |
 | coverage | 99.68% lines, 99.08% branches | sign-off `coverage`, session build |
 | own checks | rules 0, 0, 0; utilization 52.00%; SLVT 2.32%; sim-x, scan shift 16 of 16, abstract 8 of 8, views SDC and timing, timing classes, decap figures and idle power 0.7% (estimate) pass | `make eco-checks` in the clean clone |
 
 Open in release 1.2:
 
-- `make eco-equiv` proves the patched RTL equal to its synthesized netlist, but the second proof, of the routed ECO
-  netlist against that netlist, gave no answer (no differing point; the 21 free spare flops have no partner). The
-  sign-off command's `equiv` and `rtl` checks pass on the ECO layout, and `make eco-cones` proves every net of the
-  change. Listed in `signoff/pending`.
+- `make eco-equiv-fails` shows the ECO proof failing on an RTL with release 1.1's `ID` only by giving no answer in
+  its 300 s (the two `ID` bits undecided), not by a difference.
 - `signoff run --release --record` is refused, so the first release target on the clean clone ran no sign-off; its
   own checks passed except the three that read the sign-off report. See doc/release_1.2.rst for the release run.
 - The bench model sets `COUNT_LIMIT` only on a true element, where the RTL sets it on every beat of a row whose
