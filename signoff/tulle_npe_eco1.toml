@@ -98,11 +98,12 @@ command = "make check-rules-as-built FAULT_DB=build/flow/eco1/final.odb"
 says = "FAIL reserved_m7_tracks"
 needs = ["build/flow/eco1/final.odb"]
 
-# the stock abstract, which blocks the reserved M7 tracks, in place of the built one
+# the stock abstract, which blocks the reserved M7 tracks, in place of the built one; the paths are given in full,
+# since make signoff exports its own defaults of them to the sign-off command, and through it to these commands
 [[fault]]
 name = "stock_abstract"
-build = "make abstract-fault BUILD=build/flow/eco1"
-command = "make check-abstract-as-built BUILD=build/flow/eco1"
+build = "make abstract-fault BUILD=build/flow/eco1 ABSTRACT_LEF=build/flow/eco1/views/tulle_npe.lef CHECKS_DIR=build/flow/eco1/checks"
+command = "make check-abstract-as-built BUILD=build/flow/eco1 ABSTRACT_LEF=build/flow/eco1/views/tulle_npe.lef CHECKS_DIR=build/flow/eco1/checks"
 says = "FAIL reserved_m7_tracks"
 needs = ["build/flow/eco1/final.odb"]
 
