@@ -113,3 +113,13 @@ eco-equiv-fails: $(ECO_BUILD)/final.v $(ECO_SYNTH_NETLIST) $(ECO_REGISTERS)
 .PHONY: eco-cones
 eco-cones: $(BUILD)/final.v $(ECO_BUILD)/final.v scripts/eco_cones.py scripts/eco_cone_proofs.sh
 	NETLIST_LIBS="$(SLOW_LIBS)" scripts/eco_cone_proofs.sh $(BUILD)/final.v $(ECO_BUILD)/final.v $(ECO_BUILD)/cones
+
+# a picture of the ECO layout with the change's nets (clock nets aside) highlighted and no other signal wiring, and a
+# scaled copy for runs/, made with ImageMagick
+.PHONY: eco-picture
+$(ECO_BUILD)/eco_nets.png: $(ECO_BUILD)/final.def $(ECO_CHANGES) flow/eco_picture.tcl
+	grep -v '^#' $(ECO_CHANGES) | awk 'NF >= 4 && $$4 !~ /^clknet_/ {print $$4}' | sort -u > $(ECO_BUILD)/picture_nets.txt
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_NETS=$(ECO_BUILD)/picture_nets.txt \
+	  $(call run_view,flow/eco_picture.tcl,$(ECO_BUILD)/eco_picture.log)
+eco-picture: $(ECO_BUILD)/eco_nets.png
+	convert $< -resize 900x -colors 64 runs/tulle_npe_eco1_nets.png
