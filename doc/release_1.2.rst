@@ -12,18 +12,23 @@ stage applies to the routed and filled database of release 1.1.
 Status
 ------
 
-Release 1.2 is not signed off. ``make signoff SIGNOFF_FLAGS="--release --record" SIGNOFF_CORES=8`` on a clean clone
-of ``1429295`` beside the lock, with an empty home folder, rebuilt the base (both hashes matched), applied the
-change (ECO DEF ``f4ef0536...``, the same as in the session build) and rebuilt the views. The sign-off command then
-refused the run (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``),
-so the record was written by runs of the session build, and the project's own checks ran on the clone's ECO layout:
-all passed except the three that read the sign-off report (``timing-correlation``, ``handoff-reports``,
-``wake-droop``). The release sign-off, ``signoff run signoff/tulle_npe_eco1.toml -j 8 -D flow=build/flow --release``
-on the same build after the clone was brought to ``2ff40a6`` (the committed ECO views, the correlation fix of the
-ECO's checks and documents), had passed 21 checks at the release bars when the session ended (lock, rebuilt 4 of 4, placement,
-size, structure, grid, design, crossings, frozen 14 of 14, parasitics, electrical, slack 48 of 48, corners, lvs,
-equiv, macros, exceptions, constrained, clocks, sdc and routing, with no failure), with rtl, drc, the bench groups,
-faults, goals and the record still running. It has no verdict.
+Release 1.2 is signed off. ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8`` on a clean clone of ``3648f60``
+beside the lock, with an empty home folder, rebuilt the base (both hashes matched), applied the change (ECO DEF
+``f4ef0536...``), rebuilt the views (equal to ``views/eco1``) and ended ``SIGNOFF PASS tulle_npe_eco1: 32 passed;
+not applicable: antenna, levels``, with ``record`` 27 of 27, ``faults`` 8 of 8 and ``goals`` 7 of 7. Every own
+check of the same target passed on the ECO layout, ``eco-equiv`` among them, and the target exited 0
+(runs/eco1_release.rst).
+
+The release's figures: setup +56.4 ps at SS, hold +14.1 ps at FF, shift setup +670.0 ps; 0 cells added, removed,
+moved or resized and 46 nets rerouted; coverage 99.68% of lines and 99.08% of branches; mutants 29 of 30 (96.7%) and
+20 of 20 in control; power 163.6 mW with the macros and static drop 1.25% (VDD) and 1.42% (VSS), which rest on the
+typical-only SRAM views and are estimates.
+
+An earlier release run on ``5ec3771`` failed ``faults`` (7 of 8): under ``make signoff`` the sign-off command
+inherited make's exported defaults of the abstract's path and the checks' folder, so the clean run of the
+stock-abstract fault read the base's abstract, which a clean clone does not build. The ECO configuration now gives
+both in full. Before that, the record lacked the bench and power figures of the ECO configuration, which
+``--record`` runs of those groups wrote (``5ec3771``); a release run cannot record.
 
 Base
 ----
@@ -221,23 +226,29 @@ first RTL patch. The four-state run reads ``ERRORS`` and ``ID`` known after rese
      - run
    * - sign-off ``design``
      - 14 of 14, 12 runs
-     - session build
+     - release run, ``3648f60``
    * - sign-off ``bench``
-     - 16 of 16, every run 5.3 s together
-     - session build
+     - 16 of 16
+     - release run, ``3648f60``
+   * - sign-off ``gatesim``
+     - 24 of 24
+     - release run, ``3648f60``
    * - sign-off ``coverage``
      - 99.68% lines, 99.08% branches
-     - session build
+     - release run, ``3648f60``
+   * - sign-off ``mutants``
+     - 29 of 30 (survivor 28), control 20 of 20
+     - release run, ``3648f60``
    * - ``make sim-x``
      - pass
-     - clean clone
+     - release run, ``3648f60``
    * - ``make eco-cones``
-     - 11 source and 6 new nets proved, 4 wrong nets fail
-     - session build
+     - 11 source and 6 new nets proved, 4 wrong nets fail (108 s)
+     - session build, ``c8cc635``
    * - ``make eco-equiv``
-     - patched RTL equal to its synthesis and to the routed ECO netlist (47 s at two threads), with the change's three
-       spare flops named as search hints (``eco/count_limit_registers.tsv``)
-     - session build, ``7dcae4a``
+     - patched RTL equal to its synthesis and to the routed ECO netlist, with the change's three spare flops named as
+       search hints (``eco/count_limit_registers.tsv``); 47 s at two threads in the session build
+     - release run, ``3648f60``
    * - ``make eco-equiv-fails``
      - the proof does not pass against the patched RTL with release 1.1's ``ID`` (no answer in 300 s, the two ``ID``
        bits undecided)
@@ -277,15 +288,11 @@ Differences from release 1.1
 Open items
 ----------
 
-- No release sign-off verdict: the run above did not finish. ``make signoff SIGNOFF_FLAGS=--release`` on a clean
-  clone, with the record now committed, is the release run still to be made.
 - ``make eco-equiv-fails`` shows the proof failing on a wrong ``ID`` by giving no answer, not by a difference: a read
   of ``ID`` lies many cycles deep behind the AHB crossing.
 - The bench model sets ``COUNT_LIMIT`` only on a true element, where the RTL sets it on every beat of a row that
   stands at ``0xFFFE``; no test reaches such a row after a clear. The flag's timing is judged by an AHB read that
   starts when the row's result appears at the port, which would also accept a set a few cycles after the result
   enters the FIFO. The depth-2 case of 65,534 true elements is not in the run.
-- ``handoff-reports`` (with the spare report of used and free cells) and ``wake-droop`` read a whole sign-off
-  report of the ECO configuration and were not run on the ECO layout.
 - Mutant 28 survives, as in release 1.1, and is caught by ``make sim-crossing``.
 - Every timing and power figure rests on the typical-only SRAM views and is an estimate.

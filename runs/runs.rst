@@ -183,3 +183,15 @@ routed as the stage says. ``signoff.csv`` holds the main figures of the last who
      - none (46 nets routed, frozen layers unchanged)
      - 0
      - 8,732
+   * - :doc:`eco1_release`
+     - ``3648f60``, clean clone
+     - release 1.2: record completed, routed ECO netlist proved against the patched RTL, whole sign-off with the
+       release bars, SIGNOFF PASS, every own check passed, exit 0 (first release run on ``5ec3771`` failed
+       ``faults``, 7 of 8)
+     - 60,159
+     - +56.4 (sign-off)
+     - 0
+     - +14.1 (sign-off)
+     - none (46 nets routed, frozen layers unchanged)
+     - 0
+     - 8,732

@@ -8,22 +8,16 @@ hardened once as the flat level `tulle_npe` on ASAP7 at 1.0 GHz with 19 SRAM mac
 
 ![routed layout](runs/tulle_npe_routed.png)
 
-Release 1.1 is signed off: `make signoff SIGNOFF_FLAGS=--release` on a clean clone of `a514931` rebuilt every
-stage to GDS and views and ended SIGNOFF PASS with 31 checks passed, the record of `runs/signoff.csv` (27 of 27) and
-the committed views among them, and every project check in the same target passed, so the target exited 0
-([release notes](doc/release_1.1.rst)). An earlier release run on `95fa885`, with the same build inputs, gave the
-same sign-off figures but stopped in `decap-figures`, because its environment did not set `PDK_ROOT`; `make
-signoff` now stops at its start in that case (`8a5f91b`). Release 1.1 lays out the RTL, constraints and testbench
-of release 1.0 again in an outline at the starting utilization, with spare cells for metal-only changes and supply
-straps centred for mirrored placement. Release 1.1 is the last signed-off release.
-
-Beyond `a514931`, main holds release 1.2 in progress, which is not signed off: the sticky flag `ERRORS[5]`
-`COUNT_LIMIT` and `ID` revision 2, made as a metal-only change with the spare cells of release 1.1 (see
-[Release 1.2 in progress](#release-12-in-progress)). `make signoff` now rebuilds the base of release 1.1, holds it
-to the hashes of the released DEF and GDS, applies the change and judges it with `signoff/tulle_npe_eco1.toml`;
-`make signoff-base` runs release 1.1's configuration on the base. Release 1.0
-(`bdc8a73`, [release notes](doc/release_1.0.rst)) stays buildable from its commit. Every timing and power figure
-rests on the typical-only SRAM views and is an estimate.
+Release 1.2 is signed off and is the last signed-off release: `make signoff SIGNOFF_FLAGS=--release` on a clean
+clone of `3648f60` rebuilt the base of release 1.1 (held to the hashes of its DEF and GDS), applied the metal-only
+change with the spare cells, rebuilt the views and ended SIGNOFF PASS for `signoff/tulle_npe_eco1.toml` with 32
+checks passed, the record of `runs/signoff.csv` (27 of 27) among them, and every project check in the same target
+passed, so the target exited 0 ([release notes](doc/release_1.2.rst), [run record](runs/eco1_release.rst)). Release
+1.2 adds the sticky flag `ERRORS[5]` `COUNT_LIMIT` and reads `ID` as `0x4E504502`; nothing else changes. Its RTL and
+bench changes are the patches of `eco/`, applied by make to copies, so `rtl/`, `tb/`, `constraints/` and the base
+flow stay as in release 1.1 (`a514931`, [release notes](doc/release_1.1.rst)), which `make signoff-base` still
+judges with `signoff/tulle_npe.toml`. Release 1.0 (`bdc8a73`, [release notes](doc/release_1.0.rst)) stays buildable
+from its commit. Every timing and power figure rests on the typical-only SRAM views and is an estimate.
 
 ## RTL freeze
 
@@ -36,39 +30,39 @@ um2), is derived in the specification's floorplan section from the 8,017.6 um2 o
 
 ## Targets and measured results
 
-Figures come from the release run on a clean clone of `a514931` and its own checks. The release run on `95fa885`
-and the record run of
-[runs/closure_1_1.rst](runs/closure_1_1.rst), on layouts built from the same inputs, gave the same figures. Every
-timing and power figure rests on the typical-only SRAM views and is an estimate.
+Figures come from the release run of release 1.2 on a clean clone of `3648f60` and its own checks, unless a row
+names release 1.1 (`a514931`), whose base layout release 1.2 keeps below M7 with its clock tree. Every timing and
+power figure rests on the typical-only SRAM views and is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS, func mode | 1.0 GHz, WNS >= 0 | +56.4 ps | release 1.1, `a514931` |
-| hold at FF, both modes | WNS >= 0 | +14.1 ps (removal at `hresetn` +16.7 ps) | release 1.1, `a514931` |
-| shift mode, setup at SS | WNS >= 0 | +676.9 ps | release 1.1, `a514931` |
-| `clk` insertion at SS | under 350 ps | 267 ps mean over all registers; port registers within 7.2 ps of their mean of 269 ps | hand-off SDC and sign-off clocks, release 1.1, `a514931` |
-| die area | at most 30,406 um2 | 30,181.0 um2 (212.512 x 142.020 um) | release goals, `a514931` |
-| starting utilization | 52% | 52.00% with the spare cells (window of the check 51% to 52%) | `make check-utilization`, `a514931` |
-| placed cells | about 50,000 | 51,906 synthesized, 60,159 placed and routed (without fill and taps; 408 of them spares), at `TERMS` = 2 | release 1.1, `a514931` |
-| SLVT share of instances | at most 25% | 2.32% of 60,159 routed cells | `make check-slvt`, `a514931` |
-| sustained rate | at most 520 cycles a page | 514 (workload), 513 (4,096 rows), 514 (2,049 rows) | bench in the release, `a514931` |
-| static IR drop | 2% per rail | 1.25% VDD, 1.42% VSS | release 1.1, `a514931` |
-| idle standard-cell power | at most 15% of full load | 0.7% (0.231 of 33.458 mW), routed netlist with extracted parasitics and RTL activity (estimate); decap leakage 0.28 uW from SPICE | `make idle-power`, `a514931` |
-| full-load power | none | 163.6 mW, macros included | release 1.1, `a514931` |
-| clock trunks on M5 and above | zero violations | 0 (37 trunk nets) | `make check-rules`, `a514931` |
-| padding on cells with five or more signal pins | zero violations | 0 (31,446 cells, two free sites between padded neighbours) | `make check-rules`, `a514931` |
-| reserved M7 tracks | zero violations | 0 in both orientations, and open in the abstract | `make check-rules`, `make check-abstract`, `a514931` |
-| scan shift through the sixteen chains | every chain passes | 16 of 16 on the routed netlist (15 chains of 686 or 687 flops, 1 of 99) | `make scan-sim`, `a514931` |
-| no control output unknown after reset | four-state simulation | pass (14 unknowns on the spoiled copy of `make sim-x-fails`) | `make sim-x`, `a514931` |
-| coverage | 90% of lines and branches | 99.68% lines, 99.08% branches | release 1.1, `a514931` |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30) and 100% (20 of 20) | release 1.1, `a514931` |
+| core clock, setup at SS, func mode | 1.0 GHz, WNS >= 0 | +56.4 ps | release 1.2, `3648f60` |
+| hold at FF, both modes | WNS >= 0 | +14.1 ps (removal at `hresetn` +16.7 ps in release 1.1) | release 1.2, `3648f60` |
+| shift mode, setup at SS | WNS >= 0 | +670.0 ps (+676.9 in release 1.1) | release 1.2, `3648f60` |
+| `clk` insertion at SS | under 350 ps | 267 ps mean over all registers; port registers within 7.2 ps of their mean of 269 ps | hand-off SDC and sign-off clocks, release 1.1, `a514931`; the tree is frozen in release 1.2 |
+| die area | at most 30,406 um2 | 30,181.0 um2 (212.512 x 142.020 um) | release goals, release 1.2, `3648f60` |
+| starting utilization | 52% | 52.00% with the spare cells (window of the check 51% to 52%) | `make check-utilization`, release 1.2, `3648f60` |
+| placed cells | about 50,000 | 51,990 synthesized from the patched RTL (51,906 in release 1.1), 60,159 placed and routed (without fill and taps; 408 of them spares, 22 used), at `TERMS` = 2 | release 1.2, `3648f60` |
+| SLVT share of instances | at most 25% | 2.32% of 60,159 routed cells | `make check-slvt`, release 1.2, `3648f60` |
+| sustained rate | at most 520 cycles a page | 514 (workload), 513 (4,096 rows), 514 (2,049 rows) | bench in the release, release 1.2, `3648f60` |
+| static IR drop | 2% per rail | 1.25% VDD, 1.42% VSS | release 1.2, `3648f60` |
+| idle standard-cell power | at most 15% of full load | 0.7% (0.231 of 33.459 mW), routed netlist with extracted parasitics and RTL activity (estimate); decap leakage 0.28 uW from SPICE in release 1.1 | `make idle-power`, release 1.2, `3648f60` |
+| full-load power | none | 163.6 mW, macros included | release 1.2, `3648f60` |
+| clock trunks on M5 and above | zero violations | 0 (37 trunk nets) | `make check-rules`, release 1.2, `3648f60` |
+| padding on cells with five or more signal pins | zero violations | 0 (31,446 cells, two free sites between padded neighbours) | `make check-rules`, release 1.2, `3648f60` |
+| reserved M7 tracks | zero violations | 0 in both orientations, and open in the abstract | `make check-rules`, `make check-abstract`, release 1.2, `3648f60` |
+| scan shift through the sixteen chains | every chain passes | 16 of 16 on the routed netlist (15 chains of 686 or 687 flops, 1 of 99) | `make scan-sim`, release 1.2, `3648f60` |
+| no control output unknown after reset | four-state simulation | pass | `make sim-x`, release 1.2, `3648f60` |
+| coverage | 90% of lines and branches | 99.68% lines, 99.08% branches | release 1.2, `3648f60` |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30, survivor 28) and 100% (20 of 20) | release 1.2, `3648f60` |
 
 Flat timing across a hierarchy does not apply: the block is one flat level. The functional and shift timing views
 read port slack within 0.8 ps of the flat block (`make check-views-timing`, release 1.1 run). The mutant figure depends on whether
 the sign-off command's own proof of mutant 21 finishes in its time: a release run of release 1.0's inputs on
-`1e81658` settled 21 as equivalent and read 29 of 30, where the runs above read 28 of 30.
+`1e81658` settled 21 as equivalent and read 29 of 30, as did the release run of release 1.2; the release runs of
+release 1.1 read 28 of 30.
 
-## Release 1.2 in progress
+## Release 1.2
 
 The RTL change is `eco/rtl.patch` and the bench change `eco/tb.patch` with `eco/design.patch`. Make applies them to
 copies of `rtl/`, `tb/` and `design.json` in `build/flow/eco1/source` (`make eco-source`), whose resynthesized
@@ -80,37 +74,38 @@ byte for byte (`1a4466b4...`). `make eco-layout` runs the `eco_spares` stage on 
 M6, and nothing changed on V6 and above. The set is qualified by the row being open before the beat, since the
 carry stage's context store keeps a column's last row across a core reset; the first change lacked that term, and
 its layout ([runs/eco1_first.rst](runs/eco1_first.rst)) carries the fault. [doc/release_1.2.rst](doc/release_1.2.rst)
-gives the change, the timing by class and the frozen figures; [runs/eco1_second.rst](runs/eco1_second.rst) the runs.
+gives the change, the timing by class and the frozen figures; [runs/eco1_second.rst](runs/eco1_second.rst) and
+[runs/eco1_release.rst](runs/eco1_release.rst) the runs.
 
-The figures below come from the clean clone of `1429295` (base, ECO layout and views rebuilt by `make signoff`)
-and the session build, whose base and ECO DEF are the same byte for byte; the run of each is named.
+The table gives what is particular to the change; the targets above hold for release 1.2. Figures come from the
+release run on a clean clone of `3648f60` unless the row names another run.
 
 | item | result | run |
 |---|---|---|
-| base rebuild | DEF `1a4466b4...` and GDS `dd891f69...` equal to release 1.1 | `make base`, clean clone of `1429295` |
-| ECO layout | DEF `f4ef0536...`, the same in the session build and the clean clone | `make eco-layout` |
-| cells added, removed, moved, resized | 0, 0, 0, 0 | sign-off `frozen` 14 of 14 and goals |
+| base rebuild | DEF `1a4466b4...` and GDS `dd891f69...` equal to release 1.1 | `make base`, release run |
+| ECO layout | DEF `f4ef0536...`, the same in every build since `1429295` | `make eco-layout`, release run |
+| cells added, removed, moved, resized | 0, 0, 0, 0 | sign-off `frozen` 14 of 14 and `goals` 7 of 7 |
 | nets rerouted | 46 of at most 46, on M2 to M6; V6 to Pad unchanged | sign-off `frozen`, `eco_spares` report |
-| spares used | 19 gates and 3 flops of 408 spare cells, groups 5, 6, 13 and 14 | `eco/count_limit.rst` |
-| sign-off timing | setup +56.4 ps (SS), hold +14.1 ps (FF), shift setup +670.0 ps, as release 1.1 but shift (+676.9) | sign-off `slack` 48 of 48, session build |
+| spares used | 19 gates and 3 flops of 408 spare cells, groups 5, 6, 13 and 14; 386 free | `eco/count_limit.rst`, spare report of `handoff-reports` |
+| sign-off timing | setup +56.4 ps (SS), hold +14.1 ps (FF), shift setup +670.0 ps | sign-off `slack` 48 of 48 |
 | flow timing | setup 34.9 ps, hold 14.8 ps, shift 664.5 ps (671.4 on the base) | `eco_spares` stage, `make timing-classes` |
-| equivalence | sign-off `equiv` 6 of 6 and `rtl` 6 of 6; `make eco-equiv` proves the patched RTL equal to its synthesis and to the routed ECO netlist (47 s) | session build, `7dcae4a` |
-| bench | 12 runs, 16 of 16 items; `count_limit` run in 2.6 s | sign-off `bench`, session build |
-| coverage | 99.68% lines, 99.08% branches | sign-off `coverage`, session build |
-| own checks | rules 0, 0, 0; utilization 52.00%; SLVT 2.32%; sim-x, scan shift 16 of 16, abstract 8 of 8, views SDC and timing, timing classes, decap figures and idle power 0.7% (estimate) pass | `make eco-checks` in the clean clone |
+| equivalence | sign-off `equiv` 6 of 6 and `rtl` 6 of 6; `make eco-equiv` proves the patched RTL equal to its synthesis and to the routed ECO netlist | release run (47 s at two threads in the session build) |
+| bench | 12 runs, 16 of 16 items; gate-level 24 of 24; faults 8 of 8 | sign-off `bench`, `gatesim`, `faults` |
+| sign-off | SIGNOFF PASS, 32 passed, record 27 of 27 | `make signoff SIGNOFF_FLAGS=--release`, exit 0 |
+
+The picture shows only the wiring of the nets that the change names (`make eco-picture`):
+
+![ECO nets](runs/tulle_npe_eco1_nets.png)
 
 Open in release 1.2:
 
 - `make eco-equiv-fails` shows the ECO proof failing on an RTL with release 1.1's `ID` only by giving no answer in
   its 300 s (the two `ID` bits undecided), not by a difference.
-- `signoff run --release --record` is refused, so the first release target on the clean clone ran no sign-off; its
-  own checks passed except the three that read the sign-off report. See doc/release_1.2.rst for the release run.
 - The bench model sets `COUNT_LIMIT` only on a true element, where the RTL sets it on every beat of a row whose
   count stands at `0xFFFE`; no test reaches a row held at the limit after a clear. The flag's timing is judged by an
   AHB read launched when the row's result appears, which would also pass a set a few cycles after the FIFO entry.
   The depth-2 case with 65,534 true elements was left out of the run to stay within the bench's watchdog.
-- Each build of the patched bench takes about 27 minutes. CI passed in 2,460 s with the draft bench; its time with
-  the merged bench was not measured.
+- Each build of the patched bench takes about 17 to 27 minutes. CI passed in 2,581 s with the merged bench.
 
 ## Open items and known weaknesses
 
