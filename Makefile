@@ -4,7 +4,7 @@ include scripts/checks.mk
 include flow/backend.mk
 include tests/formal.mk
 include tb/tests.mk
-include eco/eco.mk
+include flow/change.mk
 
 .PHONY: all synth floorplan global_place place timing check check-fails picture runs-pictures clean-flow bench sim-x sim-x-fails equiv scan-sim ci tools-present
 .DELETE_ON_ERROR:
@@ -135,11 +135,9 @@ scan-sim: $(BUILD)/$(SCAN_STAGE).v scripts/scan_shift.py
 	$(call run_netlist_sim,$(SCAN_DIR)/files.f,scan_shift_tb,$(SCAN_DIR)/sim.log) || true
 	python3 scripts/scan_shift.py judge $(SCAN_DIR)/sim.log
 
-# CI: each step is recorded and the run goes on, so that one closing line gives the count; the function checks judge
-# the patched copy of release 1.2, and the flow through placement the frozen design
+# CI: each step is recorded and the run goes on, so that one closing line gives the count
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-# the flow keeps the thread count of the recorded runs, since placement depends on it
-CI_THREADS := 8
+CI_THREADS := $(LAYOUT_THREADS)
 CI_SIGNOFF_CORES := 12
 CI_LOG := build/ci
 ci:
@@ -155,12 +153,10 @@ ci:
 	    echo "FAIL $$name ($$(( $$(date +%s) - start )) s, see $(CI_LOG)/$$name.log)"; failed=$$((failed + 1)); \
 	  fi; \
 	}; \
-	step eco-source $(MAKE) --no-print-directory eco-synth THREADS=$(CI_THREADS); \
 	step function scripts/signoff_verdict.sh build/signoff/ci-function $(CI_SIGNOFF_CORES) --only $(CI_FUNCTION_CHECKS); \
 	step flow $(MAKE) --no-print-directory place THREADS=$(CI_THREADS); \
 	step equiv $(MAKE) --no-print-directory equiv THREADS=$(CI_THREADS); \
-	step early env SIGNOFF_CONFIG=$(BASE_SIGNOFF_CONFIG) scripts/signoff_verdict.sh build/signoff/ci-early $(CI_THREADS) \
-	  --early $(BUILD)/detail_place.def; \
+	step early scripts/signoff_verdict.sh build/signoff/ci-early $(CI_THREADS) --early $(BUILD)/detail_place.def; \
 	step floorplan-check $(MAKE) --no-print-directory check CHECK_STAGE=detail_place THREADS=$(CI_THREADS); \
 	step floorplan-check-fails $(MAKE) --no-print-directory check-fails CHECK_STAGE=detail_place THREADS=$(CI_THREADS); \
 	echo "ci: $$passed passed, $$failed failed"; \
@@ -171,23 +167,9 @@ tools-present:
 	  command -v $$command > /dev/null || { echo "$$command is not installed"; exit 1; }; \
 	done
 
-# the routed and filled layout of release 1.1, rebuilt at the release run's thread count, since placement depends on
-# it, and held to the hashes of the released DEF and GDS
-BASE_THREADS := 8
-BASE_STAGES := floorplan pdn taps spares scan_swap global_place scan_stitch detail_place cts global_route detail_route \
-  fill eco
-BASE_TARGETS := $(SYNTH_NETLIST) $(foreach stage,$(BASE_STAGES),$(BUILD)/$(stage).odb) $(FINAL_FILES)
-$(BASE_TARGETS): override THREADS := $(BASE_THREADS)
-
-BASE_HASHES := eco/base.sha256
-.PHONY: base base-check-fails
-base: $(BUILD)/base.checked
-$(BUILD)/base.checked: $(BUILD)/final.def $(BUILD)/final.gds $(BASE_HASHES) scripts/base_hash.py
-	python3 scripts/base_hash.py check $(BUILD)/final.def $(BUILD)/final.gds < $(BASE_HASHES)
-	touch $@
-
-# the same check against a hash with one digit changed
-base-check-fails: $(BUILD)/final.def $(BUILD)/final.gds scripts/base_hash.py
-	@if sed -E '/^[0-9a-f]/s/^./x/' $(BASE_HASHES) | python3 scripts/base_hash.py check $(BUILD)/final.def $(BUILD)/final.gds; \
-	then echo "base-check-fails: a changed hash passed"; exit 1; fi
-	@echo "base-check-fails: the check fails on a changed hash, as it must"
+# every layout stage runs at the default thread count, whatever the caller gives, since placement and routing depend
+# on it and a rebuild must give the released database byte for byte
+LAYOUT_STAGES := floorplan pdn taps spares scan_swap global_place scan_stitch detail_place cts global_route \
+  detail_route fill eco
+$(SYNTH_NETLIST) $(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(stage).odb) $(FINAL_FILES): override THREADS := \
+  $(LAYOUT_THREADS)

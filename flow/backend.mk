@@ -70,28 +70,16 @@ update-views: $(VIEWS)/$(TOP).lef $(FUNC_VIEW_LIBS)
 	@mkdir -p views
 	cp $^ views/
 
-# a clean rebuild of the base layout, held to the released hashes, the ECO of release 1.2 on it, then the sign-off
-# command and the project's own checks on the ECO layout; all run, and any failure fails the target
+# a clean rebuild of every stage to GDS and views, then the sign-off command and the project's own checks, the trial
+# change's failing runs among them; all run, and any failure fails the target
 # decap-figures reads the kit's SPICE netlists and models, which only the kit under PDK_ROOT holds, so a missing
 # kit stops the target before the rebuild rather than at its end
-.PHONY: signoff-base
 signoff:
 	@test -d "$(PDK_ROOT)/asap7/netlist" || { echo "signoff: PDK_ROOT must hold the asap7 kit's SPICE netlists"; exit 1; }
 	$(MAKE) clean-flow
-	$(MAKE) base
-	$(MAKE) eco-views
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D flow=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	exit $$status
-
-# release 1.1 as it was signed off: the base layout, its views, its configuration and the own checks on it
-signoff-base:
-	@test -d "$(PDK_ROOT)/asap7/netlist" || { echo "signoff: PDK_ROOT must hold the asap7 kit's SPICE netlists"; exit 1; }
-	$(MAKE) base
 	$(MAKE) views
 	status=0; \
-	signoff run $(BASE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D flow=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D flow=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k -j $(SIGNOFF_CHECK_JOBS) $(SIGNOFF_CHECKS) SCAN_STAGE=final POWER_STAGE=final \
 	  THREADS=$(SIGNOFF_CHECK_THREADS) || status=1; \
 	$(MAKE) -k $(SIGNOFF_LATE_CHECKS) || status=1; \

@@ -5,7 +5,8 @@ FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 SDC_HELPER_DIR := /opt/signoff
 BUILD := build/flow
-THREADS ?= 4
+LAYOUT_THREADS := 8
+THREADS ?= $(LAYOUT_THREADS)
 
 # kit
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -167,7 +168,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := check-rules check-utilization check-slvt idle-power sim-x scan-sim check-abstract check-views-sdc \
   check-views-timing timing-classes timing-correlation decap-figures handoff-reports
 # checks that read the reports of those above
-SIGNOFF_LATE_CHECKS := wake-droop
+SIGNOFF_LATE_CHECKS := wake-droop change-trial-fails
 # they run four at a time, two threads each
 SIGNOFF_CHECK_JOBS := 4
 SIGNOFF_CHECK_THREADS := 2

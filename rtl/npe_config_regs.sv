@@ -20,6 +20,7 @@ module npe_config_regs
   input  logic                    err_level_range,
   input  logic                    err_column_change,
   input  logic                    err_page_overflow,
+  input  logic                    err_count_limit,
   output column_cfg_t [7:0]       column_cfg,
   output logic                    pt_req,
   output logic                    pt_write,
@@ -36,7 +37,7 @@ module npe_config_regs
   input  logic [63:0]             bm_rdata
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4E50_4501;
+  localparam logic [31:0] ID_VALUE = 32'h4E50_4502;
 
   localparam logic [2:0] IDLE = 3'd0;
   localparam logic [2:0] EXECUTE = 3'd1;
@@ -78,9 +79,9 @@ module npe_config_regs
   logic              write_cycle;
   logic [31:0]       read_value;
   logic [31:0]       column_value;
-  logic [4:0]        error_clear;
+  logic [5:0]        error_clear;
 
-  logic [4:0]        errors;
+  logic [5:0]        errors;
   logic [4:0]        table_entry;
   logic              table_write;
   logic [31:0]       table_lo_low;
@@ -216,7 +217,7 @@ module npe_config_regs
         ADDR_ID: read_value = ID_VALUE;
         ADDR_CAPABILITY: read_value = 32'(TERMS);
         ADDR_STATUS: read_value = {31'd0, ~busy};
-        ADDR_ERRORS: read_value = {27'd0, errors};
+        ADDR_ERRORS: read_value = {26'd0, errors};
         ADDR_TABLE_COMMAND: read_value = {23'd0, table_write, 3'd0, table_entry};
         ADDR_TABLE_LO_LOW: read_value = table_lo_low;
         ADDR_TABLE_LO_HIGH: read_value = table_lo_high;
@@ -239,14 +240,14 @@ module npe_config_regs
 
   // sticky errors
   // a pulse and a clear in the same cycle leave the bit set
-  assign error_clear = write_cycle && global_hit && global_index == ADDR_ERRORS ? access_wdata[4:0] : 5'd0;
+  assign error_clear = write_cycle && global_hit && global_index == ADDR_ERRORS ? access_wdata[5:0] : 6'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      errors <= 5'd0;
+      errors <= 6'd0;
     end else begin
       errors <= (errors & ~error_clear)
-                | {err_page_overflow, err_column_change, err_level_range, err_overrun, err_underrun};
+                | {err_count_limit, err_page_overflow, err_column_change, err_level_range, err_overrun, err_underrun};
     end
   end
 

@@ -18,10 +18,12 @@ module npe_reduce_carry (
   input  logic [4:1]         fresh_value,
   input  logic [3:0]         fresh_count,
   input  logic [7:0]         carried_row,
+  input  logic               row_was_open,
   input  logic [7:0]         row_valid,
   input  logic [7:0]         row_null,
   input  logic [7:0][3:0]    row_value,
-  output npe_pkg::row_beat_t rows_out
+  output npe_pkg::row_beat_t rows_out,
+  output logic               count_limit
 );
 
   import npe_pkg::*;
@@ -121,6 +123,15 @@ module npe_reduce_carry (
       live <= next;
       store[beat_column] <= next;
     end
+  end
+
+  // count limit
+  // An open depth-1 list of a count column has reached the saturated count. The set is registered once, since the
+  // row's result takes longer to reach the result FIFO. The context store has no reset and keeps the last row of a
+  // column across a core reset, so a row that was not open before the beat never sets it.
+  always_ff @(posedge clk) begin
+    count_limit <= beat_valid && row_was_open && op_count && !current.list_null[1] && !current.list_frozen[1]
+                   && sum_count == COUNT_MAX;
   end
 
   // row results

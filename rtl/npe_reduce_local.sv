@@ -21,6 +21,7 @@ module npe_reduce_local (
   output logic [4:1]               fresh_value,
   output logic [3:0]               fresh_count,
   output logic [7:0]               carried_row,
+  output logic                     row_was_open,
   output logic [7:0]               row_valid,
   output logic [7:0]               row_null,
   output logic [7:0][3:0]          row_value,
@@ -384,6 +385,7 @@ module npe_reduce_local (
   assign depth = summary_info.depth;
   assign op_count = summary_info.op_count;
   assign op_all = summary_info.op_all;
+  assign row_was_open = summary_info.row_was_open;
 
   // column of the beat that reaches the carry stage next
   assign ahead_valid = upper_valid;

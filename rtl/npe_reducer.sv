@@ -5,7 +5,8 @@ module npe_reducer (
   input  logic [7:0]               match_in,
   input  npe_pkg::page_ctx_t [1:0] page_ctx,
   output npe_pkg::row_beat_t       rows_out,
-  output logic                     busy
+  output logic                     busy,
+  output logic                     count_limit
 );
 
   import npe_pkg::*;
@@ -27,6 +28,7 @@ module npe_reducer (
   logic [4:1] fresh_value;
   logic [3:0] fresh_count;
   logic [7:0] carried_row;
+  logic row_was_open;
   logic [7:0] row_valid;
   logic [7:0] row_null;
   logic [7:0][3:0] row_value;
@@ -55,6 +57,7 @@ module npe_reducer (
     .fresh_value   (fresh_value),
     .fresh_count   (fresh_count),
     .carried_row   (carried_row),
+    .row_was_open  (row_was_open),
     .row_valid     (row_valid),
     .row_null      (row_null),
     .row_value     (row_value),
@@ -81,10 +84,12 @@ module npe_reducer (
     .fresh_value   (fresh_value),
     .fresh_count   (fresh_count),
     .carried_row   (carried_row),
+    .row_was_open  (row_was_open),
     .row_valid     (row_valid),
     .row_null      (row_null),
     .row_value     (row_value),
-    .rows_out      (rows_out)
+    .rows_out      (rows_out),
+    .count_limit   (count_limit)
   );
 
   assign busy = local_busy | rows_out.valid;

@@ -101,6 +101,7 @@ module tulle_npe
   logic err_level_range;
   logic err_column_change;
   logic err_page_overflow;
+  logic err_count_limit;
   logic level_busy;
   logic reducer_busy;
   logic result_busy;
@@ -134,6 +135,7 @@ module tulle_npe
     .err_level_range   (err_level_range),
     .err_column_change (err_column_change),
     .err_page_overflow (err_page_overflow),
+    .err_count_limit   (err_count_limit),
     .clk_core          (clk_core),
     .core_reset        (core_reset),
     .core_rst_n        (core_rst_n),
@@ -235,8 +237,9 @@ module tulle_npe
     .beat_in  (lane_beat),
     .match_in (lane_match),
     .page_ctx (page_ctx),
-    .rows_out (rows),
-    .busy     (reducer_busy)
+    .rows_out    (rows),
+    .busy        (reducer_busy),
+    .count_limit (err_count_limit)
   );
 
   npe_result_path u_result_path (
