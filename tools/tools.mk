@@ -36,10 +36,6 @@ run_netlist_sim = $(SIM_TOOL) sim -f $(1) --top $(2) -nospecify --seed 1 > $(3) 
 EQUIV_WALL_S ?= 600
 run_equiv = tools/equiv.sh $(1) $(2) $(3) $(4)
 
-# the synthesis stages $(1) copied to $(2) as search hints, with the registers of the table $(3) given the instances
-# of the netlist $(4) that hold them
-run_equiv_hints = tools/equiv_hints.py $(1) $(2) $(3) $(4)
-
 TOOL_COMMANDS := $(SYNTH_TOOL) $(LAYOUT_TOOL) $(VIEW_TOOL) $(SIM_TOOL) eqcheck
 
 # the router counts the root clock gate's clock pin as a register pin, so the trunk ahead of it would take the leaf
