@@ -4,7 +4,8 @@ open_scenes $::env(BUILD)/fill.odb
 set reports $::env(BUILD)/reports
 extract_routed
 
-# ends that still miss setup or hold on extracted wires, and pins within the margin of their limits
+# ends that still miss setup, or hold by the ECO margin, on extracted wires, and pins within the margin of their
+# limits
 set missing 0
 set share [limit_slack_share]
 puts [format "least slew or capacitance slack: %.1f%% of the limit" [expr {100 * $share}]]
@@ -12,7 +13,7 @@ if {$share < $::env(LIMIT_MARGIN) / 100.0} {
   incr missing
 }
 foreach scene [scene_list] {
-  if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} {
+  if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < $::env(ECO_HOLD_MARGIN)} {
     incr missing
   }
 }

@@ -146,7 +146,10 @@ DECAP_CELLS := $(foreach size,10 6 4 2 1,$(foreach vt,$(VT_TAGS),DECAPx$(size)_A
 FILL_CELLS := $(DECAP_CELLS) $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # ECO on the routed block
-ECO_HOLD_MARGIN := 5
+# routing can take back some of the hold margin of the tree stage, so the ECO round runs whenever hold on extracted
+# wires falls under 8 ps: 6 ps for a chip that times the block flat and 2 ps for the flow's extraction, which reads
+# hold at the SRAM inputs about 1.5 ps kinder than sign-off
+ECO_HOLD_MARGIN := 8
 
 # final block and GDS
 NETLIST_REMOVE_CELLS := FILLER* DECAP* TAPCELL*
