@@ -47,13 +47,13 @@ $(VIEWS)/$(TOP).%: $(BUILD)/final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
-# SDC of each mode resolved at each corner by the sign-off timer, whose clock arrivals differ from the layout tool's
-# by up to a picosecond
+# SDC of each mode resolved at each corner by the standalone timer
 CORNER_SDCS := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(mode)_$(corner).sdc))
 $(CORNER_SDCS): $(VIEWS)/%.sdc: $(VIEW_INPUTS) $(FUNC_SDC) $(SHIFT_SDC)
 	@mkdir -p $(@D)
 	VIEW_KIND=sdc VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) \
-	  $(call run_view,flow/views.tcl,$(VIEWS)/sdc_$*.log)
+	  $(VIEW_TIMER) -no_splash -threads $(THREADS) -exit flow/views.tcl > $(VIEWS)/sdc_$*.log 2>&1 \
+	  || { tail -30 $(VIEWS)/sdc_$*.log; rm -f $@; exit 1; }
 	@if grep -E '$(subst $(eval) ,|,$(UNMATCHED_CODES))' $(VIEWS)/sdc_$*.log; then \
 	  echo "$(VIEWS)/sdc_$*.log: a constraint matches nothing"; rm -f $@; exit 1; fi
 

@@ -44,13 +44,9 @@ foreach lib [concat [env_list [string toupper $corner]_LIBS] [env_list MACRO_LIB
   read_liberty $lib
 }
 
-# the sign-off timer reads the netlist, because the database comes from a newer release of the layout tool than it
-# can read
+# The hand-off SDC is resolved by the standalone timer that the view check and sign-off use, from the netlist. The
+# layout tool's timer placed the reference registers' clock arrivals up to 0.8 ps away from it.
 if {$::env(VIEW_KIND) eq "sdc"} {
-  read_lef $::env(TECH_LEF)
-  foreach lef [concat [env_list CELL_LEFS] [env_list MACRO_LEFS]] {
-    read_lef $lef
-  }
   read_verilog $::env(BUILD)/final.v
   link_design $::env(TOP)
 } else {

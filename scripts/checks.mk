@@ -216,8 +216,8 @@ decap-figures: scripts/decap_figures.py scripts/decap_count.tcl
 .PHONY: check-views-sdc check-views-timing
 VIEW_CHECK_DIR ?= $(VIEWS)/check
 VIEW_CHECK_CORNERS := slow fast
-# the hand-off SDC is resolved by OpenROAD's timer, and this timer's own release reads the project's SDC with the
-# core clock's reference arrival up to 0.4 ps away from it on the routed block
+# the hand-off SDC is resolved by this timer too, and its values are rounded to a thousandth of a picosecond; the
+# tolerance was set when OpenROAD's timer resolved it with reference arrivals up to 0.4 ps apart
 VIEW_SDC_TOLERANCE_PS := 0.5
 # the model's tables are interpolated at the outside driver's slew and the port loads, which moves port slack by
 # well under a picosecond; a few ps stays a pass
@@ -317,3 +317,11 @@ wake-droop: scripts/wake_droop.py
 	  --decap $(WAKE_DECAP) --idle-power $(WAKE_POWER) --signoff $(SIGNOFF_REPORT) > $(WAKE_REPORT).tmp; \
 	status=$$?; cat $(WAKE_REPORT).tmp; \
 	if [ $$status -ne 0 ]; then rm -f $(WAKE_REPORT).tmp; exit 1; fi; mv $(WAKE_REPORT).tmp $(WAKE_REPORT)
+
+# signal pins of the built abstract against a released one, for the integration notes
+.PHONY: pin-moves
+PIN_RELEASE ?= 5d3cb5b
+pin-moves: $(VIEWS)/$(TOP).lef scripts/pin_moves.py
+	@mkdir -p $(CHECKS_DIR)
+	git show $(PIN_RELEASE):views/$(TOP).lef > $(CHECKS_DIR)/released.lef
+	python3 scripts/pin_moves.py $(CHECKS_DIR)/released.lef $< | column -t
