@@ -5,7 +5,8 @@ The plan was reviewed before design work by working concrete cases through it. A
 through the plan and the requirements later, and one more (A1) came from the bench after the RTL was written. The L
 cases come from a reading of the signed-off block and its scripts, each then shown by a check or a test. The V cases
 come from a reading of release 1.0, one run of its ``make signoff``, and the plan of release 1.1. The W cases come
-from a reading of release 1.1, one clean-clone run of its ``make signoff``, and the plan of release 1.2. Each
+from a reading of release 1.1, one clean-clone run of its ``make signoff``, and the plan of release 1.2. The X cases
+come from a reading of release 1.2, one clean-clone run of its ``make signoff``, and the plan of release 1.3. Each
 row gives the failing case, its severity, the fix now in the design, and the bench run or flow run that covers it.
 Bench runs are named by their ``+test`` argument.
 
@@ -251,13 +252,14 @@ Bench runs are named by their ``+test`` argument.
        flags the wrong rows.
      - high
      - The set is a valid beat of a count column whose row was open before the beat, with an open depth-1 list and
-       the compare that the step selects, registered once near the reducer (``eco/rtl.patch``). The row term keeps
+       the compare that the step selects, registered once near the reducer (the RTL patch of release 1.2, now in ``rtl/``). The row term keeps
        the context store, which has no reset, from setting the flag on the first beat of a row after a core reset.
        In the gates it is the AND of two merged compare nets whose frozen term drops out with the open-list term
-       (``eco/count_limit.rst``).
-     - ``make eco-cones`` (the set net proved against the RTL expression, and the open lists without the row term
-       seen to fail); the bench run ``count_limit`` of ``eco/tb.patch``, whose core-reset case failed on the first
-       RTL patch
+       (``eco/count_limit.rst`` at ``5d3cb5b``).
+     - ``make eco-cones`` at ``5d3cb5b`` (the set net proved against the RTL expression, and the open lists without
+       the row term seen to fail); the bench run ``count_limit``, whose draft ``count_clear`` test failed on the first
+       RTL patch in the whole sign-off run of the stop that landed ``f647f64`` (a core reset left 0xFFFE in the
+       context store, and the first beat of a new row set the flag)
    * - W2
      - The routed netlist is flat and restructured, so no net carries the compares, the clear decode or the read
        selects by name.
@@ -265,9 +267,9 @@ Bench runs are named by their ``+test`` argument.
      - Each source net was found by simulation signatures and its cone proved against the RTL signal with a SAT
        solver; the change is written per spare group with gate count and wire length before the patch was fixed:
        19 gates and 3 flops in groups 5, 6, 13 and 14.
-     - ``make eco-cones``, with three wrong nets that must fail; sign-off ``equiv`` and ``rtl`` on the ECO layout;
-       ``make eco-equiv`` (the routed ECO netlist proved equal to the patched RTL, with the three spare flops named
-       as search hints) and ``make eco-equiv-fails``
+     - At ``5d3cb5b``: ``make eco-cones``, with three wrong nets that must fail; sign-off ``equiv`` and ``rtl`` on
+       the ECO layout; ``make eco-equiv`` (the routed ECO netlist proved equal to the patched RTL, with the three
+       spare flops named as search hints) and ``make eco-equiv-fails``
    * - W3
      - The spare flop has only QN, and using a group's gates can leave a tie cell without a load.
      - low
@@ -275,8 +277,8 @@ Bench runs are named by their ``+test`` argument.
        the next scan input; the row-state flop takes its D through a spare inverter for that. No tie cell loses
        every load in this change. The ECO stage removes a tie net that
        loses all its loads, and the open output of its tie cell is taken like the other spares' open outputs.
-     - sign-off ``structure`` 7 of 7 on the ECO layout; ``make scan-sim`` on the patched netlist; the spare report
-       of ``make handoff-reports`` against ``eco/count_limit.tsv``
+     - At ``5d3cb5b``: sign-off ``structure`` 7 of 7 on the ECO layout; ``make scan-sim`` on the patched netlist;
+       the spare report of ``make handoff-reports`` against ``eco/count_limit.tsv``
    * - W4
      - The base rebuild was not pinned: eight threads in the release run against a default of four, no hash of the
        released DEF or GDS.
@@ -284,21 +286,23 @@ Bench runs are named by their ``+test`` argument.
      - Every base stage runs at eight threads whatever the caller gives, and ``make base`` fails when the DEF or the
        GDS (its record dates cleared) differs from ``eco/base.sha256``. A four-thread build on another machine gave
        the released DEF byte for byte.
-     - ``make base`` and ``make base-check-fails``
+     - ``make base`` and ``make base-check-fails`` at ``5d3cb5b``; from release 1.3 every layout stage keeps eight
+       threads, the default, and ``make change-base`` checks a build against ``flow/released.sha256``
    * - W5
      - The lock compares files at their paths, so the patched bench is not locked, and it must change the clear mask
        and the ID value.
      - medium
      - The bench change is a patch under ``eco/`` that make applies to a copy, and CI runs the function checks of
        the ECO configuration on that copy.
-     - ``make ci`` (``eco-source`` and ``function`` steps)
+     - ``make ci`` at ``5d3cb5b`` (``eco-source`` and ``function`` steps); release 1.3 folds the patch into
+       ``tb/``
    * - W6
      - The flow's shift figures were said to leave the registers behind the root gate untimed.
      - low
      - In the layout tool's session of both modes the gate passes the clock in shift either way, and its shift
        figures (671.4 ps setup, 14.8 ps hold) are the same with the test pin held or unknown. The ECO stage makes
        the pin unknown as the views do.
-     - ``eco_spares`` stage report (``runs/eco1_first.rst``)
+     - ``eco_spares`` stage report at ``5d3cb5b`` (``runs/eco1_first.rst``)
    * - W7
      - The record called closure on the flow's figure safe, though the flow reads SRAM-input hold kinder than
        sign-off, and the register-class gap grew without a split.
@@ -310,3 +314,58 @@ Bench runs are named by their ``+test`` argument.
        extraction, at a different worst endpoint of the same range term, and its median falls from 10.6 to 0.4 ps.
      - ``make timing-correlation`` on the ECO layout, and again with ``CORRELATION_SPEF`` set to the sign-off
        extraction (doc/release_1.2.rst)
+   * - X1
+     - Taking ``eco/`` out of main breaks every build: the Makefile, CI and the early sign-off use its targets, make
+       signoff rebuilds a base held to release 1.1's hashes, and the cone proofs name release 1.1's nets.
+     - high
+     - In the fold's commit (``720ba57``) make, CI and ``make signoff`` return to ``signoff/tulle_npe.toml`` on
+       ``rtl/`` and ``tb/``. ``eco/``, the ECO configuration, its record rows, its views and the cone proofs leave
+       main. The metal-only scripts stay behind ``flow/change.mk`` (``CHANGE_FILE``), with a trial change file on the
+       unread input ``ahb_htrans[0]`` and two spare inverters. After the release run ``make released-hashes`` writes
+       the DEF and GDS hashes to ``flow/released.sha256``, which ``make change-base`` checks. W rows that name removed
+       targets point to ``5d3cb5b``.
+     - ``make ci``; ``make change-trial`` (0 cells moved, 3 nets routed, frozen check PASS) and
+       ``make change-trial-fails`` (base check, apply step, frozen check and spare report each fail on a bad input)
+   * - X2
+     - Only ``design.json``'s ``count_limit`` run calls the count-limit tests, and it comes from the third patch.
+     - high
+     - The RTL, bench and design patches of release 1.2 are all applied in the fold's commit.
+     - sign-off ``design`` (12 runs, ``count_limit`` among them), ``bench``, ``gatesim`` and ``mutants``
+   * - X3
+     - Release 1.1's outline can't hold 52% with the folded netlist.
+     - medium
+     - The outline search ran unchanged and picks 831 groups by 510 rows, 212.768 x 142.020 um (30,217.3 um2) at
+       51.97%. The west edge, the rows and the macro rows stay; the east pins move 0.256 um with the edge, and 17
+       south test pins move 0.256 um. All 24 spare groups stay on their grid rule.
+     - ``make check-utilization``; ``make check-abstract``; ``make pin-moves``; ``runs/outline.rst``;
+       integration notes, release 1.3 outline
+   * - X4
+     - The bench is at the command's twelve runs and CI at 2,581 s, so new tests can't be new runs.
+     - medium
+     - The new tests run inside ``count_limit``: one row held at ``0xFFFE`` serves the clear sweep and the re-set,
+       and the depth-2 row of 65,534 true elements runs with its own watchdog. The inside checks run outside CI.
+     - sign-off ``design`` and ``bench``; CI time in the README
+   * - X5
+     - The set-and-clear sweep can't tell whether a set or a clear wins in one cycle, since the RTL sets the flag
+       again on the flush beat.
+     - medium
+     - A proof on the configuration registers shows each of the six ``ERRORS`` bits kept set by a set in the cycle
+       of a clear, from reset, with covers of the coincidence. The release 1.2 notes say what the sweep shows.
+     - ``make inside-checks`` (``errors_sticky`` prove and cover) and ``make inside-checks-fails`` (six copies in
+       which one bit's clear wins, each failing on its own bit)
+   * - X6
+     - The integration notes gave release 1.2's spare use as two flops and sixteen gates of groups 5, 6 and 13.
+     - low
+     - They now give the change file's figures: 19 gates and 3 flops of groups 5, 6, 13 and 14.
+     - integration notes, spare cells
+   * - X7
+     - W1's row and the release notes named the ``count_limit`` core-reset case as the run that failed on the first
+       RTL patch, where the recorded failure is the draft ``count_clear`` test.
+     - low
+     - Both name the draft ``count_clear`` test in the ECO configuration's sign-off run of ``runs/eco1_first.rst``.
+     - W1 above; release 1.2 notes, verification
+   * - X8
+     - The README gave two CI times.
+     - low
+     - The README gives one measured figure with its commit.
+     - README, open items

@@ -38,9 +38,9 @@ summary of each rail, the scan chain table and the spare-cell report beside the 
 Abstract and placement
 ----------------------
 
-The abstract is a ``CLASS BLOCK`` macro of 212.512 um by 142.020 um with ``ORIGIN 0 0`` and ``SYMMETRY Y``. The block
+The abstract is a ``CLASS BLOCK`` macro of 212.768 um by 142.020 um with ``ORIGIN 0 0`` and ``SYMMETRY Y``. The block
 may be placed as R0 or mirrored about its vertical axis (MY), and in no other orientation. Its origin must be placed
-at a multiple of 0.256 um on the chip's M7 grid. The 831 reserved M7 tracks then lie at 0.016 um plus multiples of
+at a multiple of 0.256 um on the chip's M7 grid. The 832 reserved M7 tracks then lie at 0.016 um plus multiples of
 0.256 um from the block origin in both orientations, and they are the chip's reserved tracks.
 
 The abstract's pins are the block's own shapes: the stream and configuration pins on M4 and M6 at the west and east
@@ -56,12 +56,12 @@ Supplies
 
 VDD and VSS are the block's M8 and M9 straps (1.6 um wide). The horizontal M8 straps come in VDD and VSS pairs every
 7.2 um. The 55 vertical M9 straps alternate between VSS and VDD every 3.712 um, centred on the block's vertical
-centre line with a VSS strap at each end, so a mirrored copy has the same straps at the same places on the same
+centre line with a VSS strap at each end (the first at 6.160 um from the block origin), so a mirrored copy has the same straps at the same places on the same
 nets. A chip grid that meets one copy therefore meets all sixteen in either orientation, and ``make check-abstract``
 holds the abstract to this. The chip grid must drop onto every strap. The block's static drop was
 signed off at 2% of the 0.7 V supply on each rail, measured from those pins, with 5 mW for each ``fakeram_256x64``
 and 1 mW for each ``fakeram_32x46``. The measured drop is given in the README's table. The drop of the chip's own
-grid down to the straps adds to it, and the chip's budget must leave room for both. The fill holds 35,607 decap
+grid down to the straps adds to it, and the chip's budget must leave room for both. The fill holds 36,414 decap
 cells, 82.6 pF between the rails at TT. The specification's power grid section estimates the droop of the wake step,
 which the chip's grid and package must carry within about 0.2 ns.
 
@@ -81,16 +81,16 @@ from the clock port to the register clock pins:
      - TT
      - FF
    * - ``clk``, ``func`` and ``shift``
-     - 267 ps
-     - 198 ps
-     - 160 ps
+     - 257 ps
+     - 189 ps
+     - 151 ps
    * - ``hclk``
-     - 100 ps
-     - 73 ps
-     - 58 ps
+     - 103 ps
+     - 75 ps
+     - 59 ps
 
-These are the mean arrivals that the hand-off SDC of each corner states in its first line, from the release 1.1
-run. In ``shift`` they are the same as in ``func``, because every register is clocked in both (see Port timing).
+These are the mean arrivals that the hand-off SDC of each corner states in its first line, from the session build
+of release 1.3 on ``f9da809``; the README gives the release run's. In ``shift`` they are the same as in ``func``, because every register is clocked in both (see Port timing).
 
 Resets
 ------
@@ -144,10 +144,44 @@ the gated core tree and sits on a scan chain. A change rewires its D input and i
 as it is. ``tulle_npe_spares.rpt`` lists each spare with its group, cell, location and orientation, and the clock
 buffer of each spare flop.
 
-Release 1.2 uses two flops and sixteen gates of groups 5, 6 and 13 for the ``COUNT_LIMIT`` flag and the ``ID``
-revision (``eco/count_limit.rst``), and changes only M1 to M6 and V1 to V5. The abstract, the pins, the supply straps
-and the reserved M7 tracks stay as in release 1.1. Software tells the two releases apart by the low byte of ``ID``
-(1 or 2), and only from revision 2 on does ``ERRORS[5]`` hold ``COUNT_LIMIT``.
+Release 1.2 (``5d3cb5b``) made the ``COUNT_LIMIT`` flag and the ``ID`` revision with 19 gates and 3 flops of groups
+5, 6, 13 and 14, as its change file ``eco/count_limit.tsv`` gives them, and changed only M1 to M6 and V1 to V5 of
+release 1.1's layout. Release 1.3 has the flag in its RTL and leaves all 24 groups free. Software tells the releases
+apart by the low byte of ``ID``: 1 in releases 1.0 and 1.1, and 2 in releases 1.2 and 1.3, which hold ``COUNT_LIMIT``
+in ``ERRORS[5]``. ``make change`` makes a later metal-only change from a change file (``CHANGE_FILE``), after
+``make change-base`` has found the routed block equal to the released one (``flow/released.sha256``).
+
+Release 1.3 outline
+-------------------
+
+Release 1.3 is a new slot in the accelerator. The folded RTL needs about 15 um2 more cells, so the outline search
+moved the east edge out by one group of four M7 tracks: 212.768 um by 142.020 um (30,217.3 um2) in place of 212.512 um
+by 142.020 um. The height, the rows, the macro rows and the west edge are unchanged. ``make pin-moves`` compares the
+abstract's pins with release 1.2's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - count
+     - move
+   * - west edge: ``clk``, ``rst_n``, ``lvl_*``, ``val_*``
+     - 595
+     - none
+   * - east edge: ``hclk``, ``hresetn``, ``ahb_*``, ``res_*``
+     - 230
+     - 0.256 um east with the edge, same layer and height
+   * - south edge: ``test_mode``, 4 of the ``scan_in`` and 12 of the ``scan_out`` pins
+     - 17
+     - 0.256 um east, same layer
+   * - south edge: ``scan_en`` and the other scan pins
+     - 17
+     - none
+
+The reserved M7 tracks keep their rule (0.016 um plus multiples of 0.256 um from the origin in R0 and MY), and there
+is one more of them (832). The M9 straps stay centred on the vertical centre line at the 3.712 um pitch, so each
+moved 0.128 um east from the origin; the M8 straps do not move. ``make check-abstract`` holds the outline, the
+pins, the straps in MY and the open reserved tracks in both orientations.
 
 Power
 -----

@@ -215,8 +215,10 @@ true elements, rows that end at ``0xFFFD``, an all and an any column and null an
 elements each, seven interleaved columns, a set and a clear brought into one cycle by a sweep of the clear's phase,
 a clear alone, ``ID``, and a core reset while a row stands at ``0xFFFE`` followed by a short row on the same column.
 Each result of ``0xFFFE`` at the result port launches a read that must find the flag set, and the cases that must
-not set it are read after each result. The run fails on the RTL of release 1.1 and, at the core-reset case, on the
-first RTL patch. The four-state run reads ``ERRORS`` and ``ID`` known after reset.
+not set it are read after each result. The run fails on the RTL of release 1.1. On the first RTL patch, the failing
+run was the draft test ``count_clear`` (a core reset while a row stands at ``0xFFFE``) in the whole sign-off run of
+the ECO configuration recorded in ``runs/eco1_first.rst``; the merged ``count_limit`` run was written after the fix
+and was not run on the first patch. The four-state run reads ``ERRORS`` and ``ID`` known after reset.
 
 .. list-table::
    :header-rows: 1

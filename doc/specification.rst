@@ -309,8 +309,8 @@ macros, with the pins and names of the LEF, for RTL and netlist simulation.
 Floorplan
 ---------
 
-Data flows from west to east. The outline is 212.512 um by 142.020 um (3:2, long east-west) with a core margin of
-2.16 um. Its width is twice the M7 track offset plus 830 groups of four M7 tracks (0.256 um a group), so that a
+Data flows from west to east. The outline is 212.768 um by 142.020 um (3:2, long east-west) with a core margin of
+2.16 um. Its width is twice the M7 track offset plus 831 groups of four M7 tracks (0.256 um a group), so that a
 mirrored copy keeps every fourth M7 track, counted from its origin, on the chip's grid. The core height is a whole
 number of rows (0.27 um), 510 rows here. The M4 tracks lie at 0.012 + 0.048k um, so a macro standing at a multiple
 of 0.048 um keeps its M4 pins on their tracks. The south macro row stands on the core's bottom edge (2.160 um), and
@@ -318,11 +318,12 @@ the north row at the highest multiple of 0.048 um at or below the core top less 
 than 0.048 um above the north row lies inside its halo.
 
 The outline is the smallest within 0.5% of 3:2 at which the standard-cell area of the scan-inserted netlist, with
-its spare cells, is at most 52% of the core area less the macros and their halos. The netlist has 8,017.6 um2 of
-standard cells once its flops are counted as scan flops, and the 24 spare groups add 43.4 um2, so 8,061.0 um2 at 52%
-need at least 15,501.9 um2 of free core. The smallest outline that meets this is 830 groups by 510 rows, which leaves
-just that (52.00%) and has an area of 212.512 x 142.020 = 30,181.0 um2, under the die-area limit of the block (at
-most 30,406 um2). The floorplan report ``outline_candidates.rpt`` lists the outlines around it, and
+its spare cells, is at most 52% of the core area less the macros and their halos. The netlist has 8,032.9 um2 of
+standard cells once its flops are counted as scan flops, and the 24 spare groups add 43.4 um2, so 8,076.3 um2 at 52%
+need at least 15,531.3 um2 of free core. The smallest outline that meets this is 831 groups by 510 rows, which leaves
+15,539.1 um2 (51.97%) and has an area of 212.768 x 142.020 = 30,217.3 um2, under the die-area limit of the block (at
+most 30,406 um2). Release 1.1 and 1.2 had 830 groups, which the count-limit flag in the RTL of release 1.3 would take
+to 52.10%. The floorplan report ``outline_candidates.rpt`` lists the outlines around it, and
 ``runs/outline.rst`` gives them.
 
 The sixteen ``fakeram_256x64`` macros stand upright in a north row along the top of the core and a south row along
@@ -330,7 +331,7 @@ its bottom. From west to east each row holds a level-buffer pair, two bitmap pai
 macros of a pair turn their pin edges (all pins are on the macro's west edge, on M4) into a shared channel of 12 um,
 so the western macro of each pair is mirrored (MY) and the eastern one is R0. The channel holds each macro's
 interface registers, their hold buffers and, for bitmaps, the bit select. Pairs turn their pinless backs to each
-other across a gap of 8.80 um. Soft blockages 3 um deep keep band logic out of each channel's mouth. The three
+other across a gap of 8.89 um. Soft blockages 3 um deep keep band logic out of each channel's mouth. The three
 ``fakeram_32x46`` macros of the predicate table sit side by side at the centre of the band between the rows. Every
 macro has a halo of 1.08 um.
 

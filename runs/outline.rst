@@ -107,3 +107,50 @@ The floorplan stage lists every outline within 0.5% of 3:2 and within 400 um2 of
 ``make check-utilization`` reads the scan-swap database with its spares and passes at 52.00% (52,314 cells of
 8,061.0 um2 in 15,501.9 um2 of free core). The die is 224 um2 smaller than release 1.0's in each of the sixteen
 copies. The gap between pairs went from 9.06 um to 8.80 um.
+
+Release 1.3 outline
+-------------------
+
+The scan-inserted netlist of the folded RTL of release 1.3 holds 8,032.9 um2 of cells, and with the 24 spare groups
+(43.4 um2) 8,076.3 um2, 15.3 um2 more than release 1.1. At release 1.1's outline of 830 M7 groups
+by 510 rows that would be 52.10% of the free core, over the 52% target. The search ran unchanged (build on commit
+``720ba57``, ``outline_candidates.rpt``) and picks the smallest outline at or under 52%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M7 groups
+     - rows
+     - die (um)
+     - area (um2)
+     - utilization
+   * - 831
+     - 509
+     - 212.768 x 141.750
+     - 30,159.9
+     - 52.15%
+   * - 830
+     - 510
+     - 212.512 x 142.020
+     - 30,181.0
+     - 52.10%
+   * - 832
+     - 509
+     - 213.024 x 141.750
+     - 30,196.2
+     - 52.05%
+   * - **831**
+     - **510**
+     - **212.768 x 142.020**
+     - **30,217.3**
+     - **51.97%**
+   * - 832
+     - 510
+     - 213.024 x 142.020
+     - 30,253.7
+     - 51.88%
+
+The block grows by one group of four M7 tracks (0.256 um) in width and keeps its 510 rows, so the north macro row,
+the west edge and every west pin stay where they were. The die of 30,217.3 um2 is under the limit of at most 30,406
+um2. ``make check-utilization`` reads 51.97% (8,076.3 um2 in 15,539.1 um2 of free core). The plan's estimate was
+51.94%, from about 9 um2 of added cells; synthesis added 15.3 um2.
