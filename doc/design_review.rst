@@ -257,9 +257,9 @@ Bench runs are named by their ``+test`` argument.
        In the gates it is the AND of two merged compare nets whose frozen term drops out with the open-list term
        (``eco/count_limit.rst`` at ``5d3cb5b``).
      - ``make eco-cones`` at ``5d3cb5b`` (the set net proved against the RTL expression, and the open lists without
-       the row term seen to fail); the bench run ``count_limit``, whose draft ``count_clear`` test failed on the first
-       RTL patch in the whole sign-off run of the stop that landed ``f647f64`` (a core reset left 0xFFFE in the
-       context store, and the first beat of a new row set the flag)
+       the row term seen to fail); the bench run ``count_limit``. On the first RTL patch the draft test ``count_clear``
+       failed in the ECO configuration's whole sign-off run recorded in ``runs/eco1_first.rst`` (a core reset left
+       0xFFFE in the context store, and the first beat of a new row set the flag)
    * - W2
      - The routed netlist is flat and restructured, so no net carries the compares, the clear decode or the read
        selects by name.
