@@ -212,8 +212,10 @@ The bench patch keeps every test of release 1.1, with the clear mask of six bits
 and the bench, and adds one run, ``count_limit``, which checks ``ERRORS`` and ``ID`` over AHB only. It covers rows
 that reach ``0xFFFE`` by the plain sum and by the step of a closing depth-2 list, depth-1 rows of 65,534 and 65,535
 true elements, rows that end at ``0xFFFD``, an all and an any column and null and empty depth-1 lists of 65,540
-elements each, seven interleaved columns, a set and a clear brought into one cycle by a sweep of the clear's phase,
-a clear alone, ``ID``, and a core reset while a row stands at ``0xFFFE`` followed by a short row on the same column.
+elements each, seven interleaved columns, a sweep of the clear's phase against the row's last element (the flag
+reads clear up to one offset and set from the next, but the RTL sets the flag again on the row's flush beat, so the
+sweep does not show which of a set and a clear in one cycle wins; the proof ``errors_sticky`` of ``make
+inside-checks`` in release 1.3 shows that the set wins for each of the six bits), a clear alone, ``ID``, and a core reset while a row stands at ``0xFFFE`` followed by a short row on the same column.
 Each result of ``0xFFFE`` at the result port launches a read that must find the flag set, and the cases that must
 not set it are read after each result. The run fails on the RTL of release 1.1. On the first RTL patch, the failing
 run was the draft test ``count_clear`` (a core reset while a row stands at ``0xFFFE``) in the whole sign-off run of
