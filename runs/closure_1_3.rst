@@ -126,8 +126,8 @@ PARTIAL``, 4,041 s). The figures that moved, and why:
    * - ``bench_workload_start_ns`` and the later workload and idle times
      - 7,249 to 21,997
      - 7,259 to 22,007
-     - the workload run starts 10 ns later
+     - the workload run starts 10 ns later; the cause was not traced
    * - ``bench_rows4096_page_cycles``
      - 513
      - 514
-     - the same run as above, shifted by one cycle against the page boundary
+     - not traced; the limit is 520
