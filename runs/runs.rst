@@ -195,3 +195,25 @@ routed as the stage says. ``signoff.csv`` holds the main figures of the last who
      - none (46 nets routed, frozen layers unchanged)
      - 0
      - 8,732
+   * - :doc:`closure_1_3`, first layout of the folded RTL
+     - ``720ba57``, session build
+     - routed and filled; sign-off layout and timing groups only (stopped in ``drc`` once the next layout was
+       built)
+     - 60,320
+     - +55.4 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - 12 gcell edges one track over after global route
+     - 0
+     - 8,735 (flow)
+   * - :doc:`closure_1_3`, ECO round on hold under 8 ps
+     - ``a38d837`` to ``f9da809``, session build
+     - routed and filled; sign-off layout and timing groups 20 passed (goals left the bench out); then the record
+       run on the same build with the bench of ``0cabc1c``, 28 passed
+     - 60,581
+     - +55.4 (sign-off)
+     - 0
+     - +15.2 (sign-off)
+     - 12 gcell edges one track over after global route
+     - 0
+     - 8,753
