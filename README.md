@@ -120,7 +120,9 @@ the figures that moved; [runs/closure_1_3.rst](runs/closure_1_3.rst) the layout 
 - The reserved M7 tracks are shown legal for a chip wire against the abstract by a design-rule check of wires drawn
   on them; a chip router was not seen to use them unprompted.
 - Global routing leaves 12 gcell edges one track over capacity, which detailed routing clears with no violation.
-- CI was last measured before the fold (1,271 s on `5d3cb5b`); the figure after the fold is pending.
+- CI took 1,364 s (22 min 44 s) on a clean clone of `043ff59` with an empty home folder (`ci: 6 passed, 0 failed`),
+  while the release run shared the machine; 20 minutes is the aim and was missed. The sign-off function checks took
+  1,194 s of it, most of that in the bench, coverage and mutant builds, and the early sign-off 127 s.
 
 ## Layout of the repository
 
