@@ -344,7 +344,8 @@ Bench runs are named by their ``+test`` argument.
      - medium
      - The new tests run inside ``count_limit``: one row held at ``0xFFFE`` serves the clear sweep and the re-set,
        and the depth-2 row of 65,534 true elements runs with its own watchdog. The inside checks run outside CI.
-     - sign-off ``design`` and ``bench``; CI time in the README
+     - sign-off ``design`` (12 runs) and ``bench``; CI 1,364 s on a clean clone of ``043ff59`` with the release run
+       sharing the machine, over the aim of 20 minutes (README)
    * - X5
      - The set-and-clear sweep can't tell whether a set or a clear wins in one cycle, since the RTL sets the flag
        again on the flush beat.
@@ -367,5 +368,5 @@ Bench runs are named by their ``+test`` argument.
    * - X8
      - The README gave two CI times.
      - low
-     - The README gives one measured figure with its commit.
+     - The README gives one measured figure with its commit: 1,364 s on ``043ff59``.
      - README, open items
