@@ -131,3 +131,21 @@ PARTIAL``, 4,041 s). The figures that moved, and why:
      - 513
      - 514
      - not traced; the limit is 520
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8`` ran on a clean clone of ``043ff59`` beside the lock, with an
+empty build folder and an empty home folder, and exited 0 after 7,011 s. The rebuilt DEF and GDS were byte-equal to
+the session build's (DEF ``608be2c4...``). Lines of the report::
+
+    SIGNOFF PASS tulle_npe: 31 passed; not applicable: frozen, antenna, levels
+    setup/func/SS: 0.055422 ns, u_level_path.u_aligner.beat[83] to u_lanes.g_lane[2].u_lane.g_term[1].u_term.lo_above_q[1]
+    hold/func/FF: 0.015204 ns, u_level_path.u_reader.queue[3] to u_level_path.u_reader.queue[670]/SI
+    drop/VDD: 1.2444 %; drop/VSS: 1.4373 % (at most 2), at u_term_table.g_table[1].u_sram.u_macro
+    mutants all: 96.667 %, 29 of 30 caught; control: 100 %, 20 of 20 caught
+    record 27 of 27; faults 8 of 8; goals die_area_um2: 30217 (at most 30406)
+
+Every own check passed, ``change-trial-fails`` among them (its FAIL lines are the bad inputs failing, as they must).
+CI on a clean clone of the same commit, with the release run sharing the machine, took 1,364 s (``ci: 6 passed, 0
+failed``).

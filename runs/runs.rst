@@ -217,3 +217,13 @@ routed as the stage says. ``signoff.csv`` holds the main figures of the last who
      - 12 gcell edges one track over after global route
      - 0
      - 8,753
+   * - :doc:`../doc/release_1.3`
+     - ``043ff59``, clean clone
+     - release 1.3: whole sign-off with the release bars, SIGNOFF PASS, every own check passed, exit 0
+     - 60,581
+     - +55.4 (sign-off)
+     - 0
+     - +15.2 (sign-off)
+     - 12 gcell edges one track over after global route
+     - 0
+     - 8,753

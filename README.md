@@ -8,13 +8,14 @@ hardened once as the flat level `tulle_npe` on ASAP7 at 1.0 GHz with 19 SRAM mac
 
 ![routed layout](runs/tulle_npe_routed.png)
 
-Release 1.2 (`5d3cb5b`) is the last signed-off release: the metal-only change of the count-limit flag on the layout
-of release 1.1, SIGNOFF PASS for its own configuration with every project check passed
-([release notes](doc/release_1.2.rst), [run record](runs/eco1_release.rst)). Main holds release 1.3 beyond it: the
-same function with the flag folded into `rtl/` and `tb/`, laid out again on every layer with all 24 spare groups
-free, in a new outline one M7 group wider. Its release run has not finished, so release 1.3 is not signed off; the
-table below gives the session build's figures. Every timing and power figure rests on the typical-only SRAM views
-and is an estimate.
+Release 1.3 is signed off and is the last signed-off release: `make signoff SIGNOFF_FLAGS=--release` on a clean
+clone of `043ff59`, beside the lock and with an empty home folder, rebuilt every stage to GDS and views and ended
+SIGNOFF PASS for `signoff/tulle_npe.toml` with 31 checks passed, the record of `runs/signoff.csv` (27 of 27) among
+them, and every project check in the same target passed, so the target exited 0 ([release notes](doc/release_1.3.rst),
+[run record](runs/closure_1_3.rst)). Release 1.3 has release 1.2's function, the count-limit flag `ERRORS[5]` and `ID`
+`0x4E504502`, in its RTL and bench, laid out again on every layer with all 24 spare groups free. Releases 1.2
+(`5d3cb5b`), 1.1 (`a514931`) and 1.0 (`bdc8a73`) stay buildable from their commits. Every timing and power figure
+rests on the typical-only SRAM views and is an estimate.
 
 ## RTL freeze
 
@@ -29,35 +30,35 @@ cells.
 
 ## Targets and measured results
 
-Figures come from the record run of release 1.3 (every sign-off group but mutants and faults, with `--record`, 28
-passed) on the session build of `0cabc1c` and the project's checks on that build, unless a row names another run.
+Figures come from the release run of release 1.3 on a clean clone of `043ff59` and its own checks, whose DEF and GDS
+were byte-equal to the session build's.
 Every timing and power figure rests on the typical-only SRAM views and is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS, func mode | 1.0 GHz, WNS >= 0 | +55.4 ps | record run, `0cabc1c` |
-| hold at FF, both modes | WNS >= 0 | +15.2 ps (removal +18.5 ps) | record run, `0cabc1c` |
-| shift mode, setup at SS | WNS >= 0 | +671.6 ps | record run, `0cabc1c` |
-| `clk` insertion at SS | under 350 ps | 257 ps mean over all registers; port registers within 9.9 ps of their mean of 259 ps | hand-off SDC and sign-off clocks, record run, `0cabc1c` |
-| die area | at most 30,406 um2 | 30,217.3 um2 (212.768 x 142.020 um) | goals, record run, `0cabc1c` |
-| starting utilization | 52% | 51.97% with the spare cells (window of the check 51% to 52%) | `make check-utilization`, session build |
-| placed cells | about 50,000 | 51,990 synthesized, 60,581 placed and routed (without fill and taps; 408 of them spares, all free), at `TERMS` = 2 | record run, `0cabc1c` |
-| SLVT share of instances | at most 25% | 2.53% of 60,581 routed cells | `make check-slvt`, session build |
-| sustained rate | at most 520 cycles a page | 514 (workload), 514 (4,096 rows), 514 (2,049 rows) | bench, record run, `0cabc1c` |
-| static IR drop | 2% per rail | 1.24% VDD, 1.44% VSS | record run, `0cabc1c` |
-| idle standard-cell power | at most 15% of full load | 0.7% (0.253 of 34.783 mW), routed netlist with extracted parasitics and RTL activity (estimate) | `make idle-power`, session build |
-| full-load power | none | 164.0 mW, macros included | record run, `0cabc1c` |
-| clock trunks on M5 and above | zero violations | 0 (44 trunk nets) | `make check-rules`, session build |
-| padding on cells with five or more signal pins | zero violations | 0 (31,404 cells) | `make check-rules`, session build |
-| reserved M7 tracks | zero violations | 0 in both orientations, and open in the abstract (832 tracks) | `make check-rules`, `make check-abstract`, session build |
-| scan shift through the sixteen chains | every chain passes | 16 of 16 on the routed netlist (15 chains of 686 or 687 flops, 1 of 99) | `make scan-sim`, session build |
-| no control output unknown after reset | four-state simulation | pass | `make sim-x`, session build |
-| coverage | 90% of lines and branches | 99.68% lines, 99.08% branches | record run, `0cabc1c` |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30, survivor 28) and 100% (20 of 20) | `--only design,bench,coverage,mutants` on `0cabc1c`'s bench |
+| core clock, setup at SS, func mode | 1.0 GHz, WNS >= 0 | +55.4 ps | release run, `043ff59` |
+| hold at FF, both modes | WNS >= 0 | +15.2 ps (removal +18.5 ps) | release run, `043ff59` |
+| shift mode, setup at SS | WNS >= 0 | +671.6 ps | release run, `043ff59` |
+| `clk` insertion at SS | under 350 ps | 257 ps mean over all registers; port registers within 9.9 ps of their mean of 259 ps | hand-off SDC and sign-off clocks, release run, `043ff59` |
+| die area | at most 30,406 um2 | 30,217.3 um2 (212.768 x 142.020 um) | goals, release run, `043ff59` |
+| starting utilization | 52% | 51.97% with the spare cells (window of the check 51% to 52%) | `make check-utilization`, release run |
+| placed cells | about 50,000 | 51,990 synthesized, 60,581 placed and routed (without fill and taps; 408 of them spares, all free), at `TERMS` = 2 | release run, `043ff59` |
+| SLVT share of instances | at most 25% | 2.53% of 60,581 routed cells | `make check-slvt`, release run, `043ff59` |
+| sustained rate | at most 520 cycles a page | 514 (workload), 514 (4,096 rows), 514 (2,049 rows) | bench, release run, `043ff59` |
+| static IR drop | 2% per rail | 1.24% VDD, 1.44% VSS | release run, `043ff59` |
+| idle standard-cell power | at most 15% of full load | 0.7% (0.253 of 34.783 mW), routed netlist with extracted parasitics and RTL activity (estimate) | `make idle-power`, release run, `043ff59` |
+| full-load power | none | 164.0 mW, macros included | release run, `043ff59` |
+| clock trunks on M5 and above | zero violations | 0 (44 trunk nets) | `make check-rules`, release run, `043ff59` |
+| padding on cells with five or more signal pins | zero violations | 0 (31,404 cells) | `make check-rules`, release run, `043ff59` |
+| reserved M7 tracks | zero violations | 0 in both orientations, and open in the abstract (832 tracks) | `make check-rules`, `make check-abstract`, release run, `043ff59` |
+| scan shift through the sixteen chains | every chain passes | 16 of 16 on the routed netlist (15 chains of 686 or 687 flops, 1 of 99) | `make scan-sim`, release run, `043ff59` |
+| no control output unknown after reset | four-state simulation | pass | `make sim-x`, release run, `043ff59` |
+| coverage | 90% of lines and branches | 99.68% lines, 99.08% branches | release run, `043ff59` |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30, survivor 28) and 100% (20 of 20) | release run, `043ff59` |
 
 Flat timing across a hierarchy does not apply: the block is one flat level. The mutant figure depends on whether
 the sign-off command's own proof of mutant 21 finishes in its time: a release run of release 1.0's inputs on
-`1e81658` settled 21 as equivalent and read 29 of 30, as did the release run of release 1.2; the release runs of
+`1e81658` settled 21 as equivalent and read 29 of 30, as did the release runs of releases 1.2 and 1.3; the release runs of
 release 1.1 read 28 of 30.
 
 ## Release 1.3
