@@ -1,7 +1,10 @@
 # functional mode, in ps and fF
 
 # clocks
-create_clock -name clk -period 1000 [get_ports clk]
+# the core period comes from the speed grade, 1000 ps for the 1.0 GHz part and 833 ps for the 1.2 GHz part, and
+# the stream budgets are shares of it
+set core_period $::env(CORE_PERIOD_PS)
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 set_clock_uncertainty -setup 30 [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
@@ -31,19 +34,21 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set fabric_edge [at_mean_arrival hclk]
 
-# page decoder streams
+# page decoder streams, 40% of the core period in and 45% out
+set stream_input_delay [expr {0.40 * $core_period}]
+set stream_output_delay [expr {0.45 * $core_period}]
 set stream_inputs [get_ports {lvl_valid lvl_data[*] lvl_column[*] lvl_count[*] lvl_last lvl_end
                               val_valid val_data[*] val_count[*] val_last}]
-set_input_delay {*}$core_edge -max 400 $stream_inputs
+set_input_delay {*}$core_edge -max $stream_input_delay $stream_inputs
 set_input_delay {*}$core_edge -min 0 $stream_inputs
-set_output_delay {*}$core_edge -max 450 [get_ports {lvl_ready val_ready}]
+set_output_delay {*}$core_edge -max $stream_output_delay [get_ports {lvl_ready val_ready}]
 set_output_delay {*}$core_edge -min 0 [get_ports {lvl_ready val_ready}]
 
 # result stream
-set_input_delay {*}$core_edge -max 400 [get_ports res_ready]
+set_input_delay {*}$core_edge -max $stream_input_delay [get_ports res_ready]
 set_input_delay {*}$core_edge -min 0 [get_ports res_ready]
 set result_outputs [get_ports {res_valid res_data[*] res_count[*] res_column[*] res_last}]
-set_output_delay {*}$core_edge -max 450 $result_outputs
+set_output_delay {*}$core_edge -max $stream_output_delay $result_outputs
 set_output_delay {*}$core_edge -min 0 $result_outputs
 
 # configuration
@@ -55,16 +60,17 @@ set_output_delay {*}$fabric_edge -max 1000 $ahb_outputs
 set_output_delay {*}$fabric_edge -min 0 $ahb_outputs
 
 # scan outputs
-# scan_out carries shift data only and nothing samples it in functional operation, so its paths are only bounded
-set_max_delay 1000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# scan_out carries shift data only and nothing samples it in functional operation, so its paths are only bounded,
+# to one core period of the 1.2 GHz grade
+set_max_delay 833 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 # nothing samples scan_out here, so it has no hold relation
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # crossings
 # the crossing is a toggle handshake whose data stays stable until the other side has synchronized the toggle, so
-# its paths are bounded to one core period and not timed between the unrelated clocks
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# its paths are bounded to one core period of the 1.2 GHz grade and not timed between the unrelated clocks
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # hold has no meaning between asynchronous clocks, and the two-flop synchronizers absorb the arrival
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
@@ -77,7 +83,7 @@ set_input_delay {*}$fabric_edge -min 0 [get_ports hresetn]
 
 # core reset
 # rst_n asserts without a clock and is released through a two-flop synchronizer, so its paths are only bounded in
-# length
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# length, to one core period of the 1.2 GHz grade
+set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
 # its arrival is asynchronous, so there is no hold relation with either clock
 set_false_path -hold -from [get_ports rst_n]

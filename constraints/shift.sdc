@@ -57,16 +57,16 @@ set_output_delay {*}$fabric_edge -min 0 $fabric_outputs
 
 # crossings
 # the crossing is a toggle handshake whose data stays stable until the other side has synchronized the toggle, so
-# its paths keep the functional bound of one core period
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# its paths keep the functional bound of one core period of the 1.2 GHz grade
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # the tester drives the two clock ports apart, so hold has no meaning between them
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # asynchronous resets
 # rst_n and hresetn assert without a clock and are released through two-flop synchronizers, so their paths are
-# only bounded in length
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+# only bounded in length, to one core period of the 1.2 GHz grade
+set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 # their arrival is asynchronous, so there is no hold relation with either clock
 set_false_path -hold -from [get_ports {rst_n hresetn}]

@@ -4,6 +4,8 @@ RTL_FILES ?= rtl/npe_pkg.sv $(filter-out rtl/npe_pkg.sv,$(sort $(wildcard rtl/*.
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 SDC_HELPER_DIR := /opt/signoff
+# the layout closes at the 1.2 GHz grade's core period, whose budgets are no easier than the 1.0 GHz grade's
+CORE_PERIOD_PS ?= 833
 BUILD := build/flow
 LAYOUT_THREADS := 8
 THREADS ?= $(LAYOUT_THREADS)
@@ -164,6 +166,7 @@ VIEW_CORNERS := slow typical fast
 
 # sign-off
 SIGNOFF_CONFIG := signoff/tulle_npe.toml
+GRADE_CONFIG := signoff/tulle_npe_1g2.toml
 SIGNOFF_CORES ?= 4
 # --record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
