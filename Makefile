@@ -4,6 +4,7 @@ include scripts/checks.mk
 include flow/backend.mk
 include tests/formal.mk
 include tb/tests.mk
+include tests/crossing.mk
 include flow/change.mk
 
 .PHONY: all synth floorplan global_place place timing check check-fails picture runs-pictures clean-flow bench sim-x sim-x-fails equiv scan-sim ci tools-present
@@ -135,30 +136,37 @@ scan-sim: $(BUILD)/$(SCAN_STAGE).v scripts/scan_shift.py
 	$(call run_netlist_sim,$(SCAN_DIR)/files.f,scan_shift_tb,$(SCAN_DIR)/sim.log) || true
 	python3 scripts/scan_shift.py judge $(SCAN_DIR)/sim.log
 
-# CI: each step is recorded and the run goes on, so that one closing line gives the count
+# CI: three lanes side by side, the function checks of each grade and the flow with its checks; each step is
+# recorded and the run goes on, so that one closing line gives the count
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+CI_GRADE_CHECKS ?= lock,design,bench
 CI_THREADS := $(LAYOUT_THREADS)
-CI_SIGNOFF_CORES := 12
+CI_SIGNOFF_CORES := 8
+CI_GRADE_CORES := 4
 CI_LOG := build/ci
 ci:
 	@rm -rf $(CI_LOG) && mkdir -p $(CI_LOG)
-	@passed=0; failed=0; \
-	step() { \
+	@step() { \
 	  name=$$1; shift; \
 	  start=$$(date +%s); \
-	  if "$$@" > $(CI_LOG)/$$name.log 2>&1; then \
-	    echo "PASS $$name ($$(( $$(date +%s) - start )) s)"; passed=$$((passed + 1)); \
-	  else \
-	    tail -15 $(CI_LOG)/$$name.log; \
-	    echo "FAIL $$name ($$(( $$(date +%s) - start )) s, see $(CI_LOG)/$$name.log)"; failed=$$((failed + 1)); \
-	  fi; \
+	  if "$$@" > $(CI_LOG)/$$name.log 2>&1; then result=PASS; else result=FAIL; tail -15 $(CI_LOG)/$$name.log; fi; \
+	  echo "$$result $$name ($$(( $$(date +%s) - start )) s)" | tee $(CI_LOG)/$$name.status; \
 	}; \
-	step function scripts/signoff_verdict.sh build/signoff/ci-function $(CI_SIGNOFF_CORES) --only $(CI_FUNCTION_CHECKS); \
+	step function scripts/signoff_verdict.sh build/signoff/ci-function $(CI_SIGNOFF_CORES) \
+	  --only $(CI_FUNCTION_CHECKS) & \
+	step function-1g2 env SIGNOFF_CONFIG=$(GRADE_CONFIG) scripts/signoff_verdict.sh build/signoff/ci-function-1g2 \
+	  $(CI_GRADE_CORES) --only $(CI_GRADE_CHECKS) & \
 	step flow $(MAKE) --no-print-directory place THREADS=$(CI_THREADS); \
 	step equiv $(MAKE) --no-print-directory equiv THREADS=$(CI_THREADS); \
 	step early scripts/signoff_verdict.sh build/signoff/ci-early $(CI_THREADS) --early $(BUILD)/detail_place.def; \
+	step early-1g2 env SIGNOFF_CONFIG=$(GRADE_CONFIG) scripts/signoff_verdict.sh build/signoff/ci-early-1g2 $(CI_THREADS) \
+	  --early $(BUILD)/detail_place.def; \
 	step floorplan-check $(MAKE) --no-print-directory check CHECK_STAGE=detail_place THREADS=$(CI_THREADS); \
 	step floorplan-check-fails $(MAKE) --no-print-directory check-fails CHECK_STAGE=detail_place THREADS=$(CI_THREADS); \
+	wait; \
+	passed=$$(cat $(CI_LOG)/*.status | grep -c '^PASS' || true); \
+	failed=$$(cat $(CI_LOG)/*.status | grep -c -v '^PASS' || true); \
+	test $$(ls $(CI_LOG)/*.status | wc -l) -eq 8 || { echo "ci: a step left no verdict"; failed=$$((failed + 1)); }; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
