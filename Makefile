@@ -7,7 +7,7 @@ include tb/tests.mk
 include tests/crossing.mk
 include flow/change.mk
 
-.PHONY: all synth floorplan global_place place timing check check-fails picture runs-pictures clean-flow bench sim-x sim-x-fails equiv scan-sim ci tools-present
+.PHONY: vt-cones all synth floorplan global_place place timing check check-fails picture runs-pictures clean-flow bench sim-x sim-x-fails equiv scan-sim ci tools-present
 .DELETE_ON_ERROR:
 .EXPORT_ALL_VARIABLES:
 
@@ -89,10 +89,11 @@ runs-pictures: $(BUILD)/detail_place.png $(BUILD)/final.png
 clean-flow:
 	rm -rf $(BUILD)
 
-# testbench runs of design.json in Verilator
+# testbench runs of design.json in Verilator, at the core period of either grade
 BENCH_JOBS ?= 4
+BENCH_PERIOD_NS ?= 1.0
 bench:
-	scripts/run_bench.sh build/bench $(BENCH_JOBS)
+	scripts/run_bench.sh build/bench $(BENCH_JOBS) $(BENCH_PERIOD_NS)
 
 # no control output unknown after reset, in four states
 XCHECK_DIR := build/sim-x
@@ -135,6 +136,14 @@ scan-sim: $(BUILD)/$(SCAN_STAGE).v scripts/scan_shift.py
 	  $(if $(filter 1,$(SCAN_SPOIL)),--spoil)
 	$(call run_netlist_sim,$(SCAN_DIR)/files.f,scan_shift_tb,$(SCAN_DIR)/sim.log) || true
 	python3 scripts/scan_shift.py judge $(SCAN_DIR)/sim.log
+
+# threshold voltages of the routed block by timing cone, for the specification's plan
+VT_STAGE ?= final
+VT_REPORT ?= $(BUILD)/reports/vt_cones.rpt
+vt-cones: scripts/vt_cones.tcl
+	@test -f $(BUILD)/$(VT_STAGE).odb || { echo "$(BUILD)/$(VT_STAGE).odb is missing"; exit 1; }
+	VT_DB=$(BUILD)/$(VT_STAGE).odb VT_REPORT=$(VT_REPORT) $(call run_layout,scripts/vt_cones.tcl,$(BUILD)/vt_cones.log)
+	@cat $(VT_REPORT)
 
 # CI: three lanes side by side, the function checks of each grade and the flow with its checks; each step is
 # recorded and the run goes on, so that one closing line gives the count

@@ -170,7 +170,17 @@ GRADE_CONFIG := signoff/tulle_npe_1g2.toml
 SIGNOFF_CORES ?= 4
 # --record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
-# the project's own checks, as make targets
+# speed grades, each with its core period, its sign-off configuration and the folder of its sign-off run
+GRADES := 1g0 1g2
+GRADE_PERIOD_PS_1g0 := 1000
+GRADE_PERIOD_PS_1g2 := 833
+GRADE_SIGNOFF_1g0 := $(SIGNOFF_CONFIG)
+GRADE_SIGNOFF_1g2 := $(GRADE_CONFIG)
+SIGNOFF_OUT_1g0 ?= build/signoff/$(TOP)
+SIGNOFF_OUT_1g2 ?= build/signoff/$(TOP)_1g2
+# hand-off SDC sets: func at each grade, and shift, which no grade changes
+VIEW_SDC_SETS := $(addprefix func_,$(GRADES)) shift
+# the project's own checks, as make targets; those that depend on the core clock run at every grade
 SIGNOFF_CHECKS := check-rules check-utilization check-slvt idle-power sim-x scan-sim check-abstract check-views-sdc \
   check-views-timing timing-classes timing-correlation decap-figures handoff-reports
 # checks that read the reports of those above

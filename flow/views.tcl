@@ -3,11 +3,12 @@ set mode $::env(VIEW_MODE)
 set views $::env(VIEWS)
 file mkdir $views
 
-# the hand-off SDC of a mode takes its setup delays from the slow corner and its hold delays from the fast one, where
-# the specification sets its setup and hold targets
+# the hand-off SDC of a set (func at one speed grade, or shift) takes its setup delays from the slow corner and its
+# hold delays from the fast one, where the specification sets its setup and hold targets
 if {$::env(VIEW_KIND) eq "pair"} {
+  set name $::env(VIEW_SET)
   foreach corner {slow fast} {
-    set channel [open $views/${mode}_$corner.sdc]
+    set channel [open $views/${name}_$corner.sdc]
     set lines($corner) [lrange [split [string trimright [read $channel] "\n"] "\n"] 1 end]
     close $channel
   }
@@ -25,9 +26,9 @@ if {$::env(VIEW_KIND) eq "pair"} {
     lappend slow_rests $rest
   }
   if {[lsort -unique $slow_rests] ne [lsort [dict keys $fast_lines]]} {
-    error "the slow and fast SDC of $mode differ beyond their delays"
+    error "the slow and fast SDC of $name differ beyond their delays"
   }
-  set target [open $views/$mode.sdc w]
+  set target [open $views/$name.sdc w]
   puts $target "# port delays resolved for setup at the slow corner and for hold at the fast corner"
   foreach slow $lines(slow) rest $slow_rests {
     set fast [dict get $fast_lines $rest]
@@ -84,7 +85,7 @@ if {$::env(VIEW_KIND) eq "sdc"} {
     }
   }
   read_sdc $sdc
-  set written $views/${mode}_${corner}_written.sdc
+  set written $views/$::env(VIEW_SET)_${corner}_written.sdc
   write_sdc -no_timestamp $written
   set channel [open $written]
   set lines [lmap line [split [string trimright [read $channel] "\n"] "\n"] {
@@ -117,7 +118,7 @@ if {$::env(VIEW_KIND) eq "sdc"} {
     dict lappend groups $key $port
   }
 
-  set target [open $views/${mode}_${corner}.sdc w]
+  set target [open $views/$::env(VIEW_SET)_$corner.sdc w]
   puts $target [format "# port delays resolved at the %s corner, mean clock insertion clk %.1f ps, hclk %.1f ps" \
     $corner [mean_clock_arrival clk] [mean_clock_arrival hclk]]
   foreach item $items {

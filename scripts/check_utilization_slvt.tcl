@@ -30,7 +30,7 @@ if {[info exists ::env(CHECK_SPOIL_OUT)]} {
   }
   set index 0
   foreach inst [$block getInsts] {
-    if {![is_logic_cell $inst] || [incr index] % 3 != 0} continue
+    if {![is_logic_cell $inst] || [$inst isDoNotTouch] || [incr index] % 3 != 0} continue
     if {[regsub {_ASAP7_75t_[LR]$} [[$inst getMaster] getName] {_ASAP7_75t_SL} twin]} {
       set master [[ord::get_db] findMaster $twin]
       if {$master ne "NULL"} {

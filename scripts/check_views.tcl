@@ -110,6 +110,13 @@ if {$step eq "measure"} {
     puts $table "port $port setup [format_slack [get_property $object slack_max]] hold\
       [format_slack [get_property $object slack_min]]"
   }
+  # Under the project SDC, whose port delays follow register clock pins, a search from a port group makes this timer
+  # look for a common period of clk and hclk, which 833 ps and 2.5 ns don't have within its limit, and warn. Every
+  # path between the two clocks is bounded by set_max_delay, so no slack rests on that period, and the sdc step holds
+  # these slacks equal to those of the hand-off SDC, which raises no such warning.
+  if {$::env(VIEW_CHECK_KIND) eq "flat"} {
+    suppress_msg 1010
+  }
   foreach group $groups($mode) {
     lassign $group name direction patterns judged
     set ports [get_ports -filter "direction == $direction" $patterns]
@@ -150,23 +157,24 @@ proc differs {left right tolerance} {
   return $apart
 }
 
-# every hand-off SDC read back on the routed block: the slacks of every port and the WNS it gives must equal those of
-# the project's SDC, for setup and hold at its own corner, and the mode's sign-off pair for setup at slow and hold
-# at fast
+# every hand-off SDC of a set read back on the routed block: the slacks of every port and the WNS it gives must equal
+# those of the project's SDC, for setup and hold at its own corner, and the set's sign-off pair for setup at slow and
+# hold at fast
 if {$step eq "sdc"} {
   set folder $::env(VIEW_CHECK_DIR)
+  set set_name $::env(VIEW_CHECK_SET)
   set tolerance $::env(VIEW_SDC_TOLERANCE_PS)
   set failed 0
   set cases {}
   foreach corner $::env(VIEW_CORNERS) {
-    lappend cases [list ${mode}_$corner $corner {setup hold}]
+    lappend cases [list corner ${set_name}_$corner $corner {setup hold}]
   }
-  lappend cases [list $mode slow setup] [list $mode fast hold]
-  puts [format "%-14s %-8s %-6s %12s %12s %6s %s" sdc corner check project handoff ports result]
+  lappend cases [list handoff $set_name slow setup] [list handoff $set_name fast hold]
+  puts [format "%-18s %-8s %-6s %12s %12s %6s %s" sdc corner check project handoff ports result]
   foreach case $cases {
-    lassign $case sdc corner checks
-    set project [read_table $folder/flat_${mode}_project_$corner.tsv]
-    set handoff [read_table $folder/flat_${mode}_${sdc}_$corner.tsv]
+    lassign $case kind sdc corner checks
+    set project [read_table $folder/flat_project_$corner.tsv]
+    set handoff [read_table $folder/flat_${kind}_$corner.tsv]
     foreach check $checks {
       set index [expr {$check eq "setup" ? 0 : 1}]
       set apart {}
@@ -181,7 +189,7 @@ if {$step eq "sdc"} {
       }
       set count [llength [lsearch -all -index 0 [dict keys $project] port]]
       set result [expr {[llength $apart] ? "FAIL" : "PASS"}]
-      puts [format "%-14s %-8s %-6s %12s %12s %6d %s" $sdc.sdc $corner $check \
+      puts [format "%-18s %-8s %-6s %12s %12s %6d %s" $sdc.sdc $corner $check \
         [lindex [dict get $project {wns all}] $index] [lindex [dict get $handoff {wns all}] $index] $count $result]
       foreach line [lrange $apart 0 9] {
         puts "  differs: $line"
@@ -191,20 +199,21 @@ if {$step eq "sdc"} {
       }
     }
   }
-  puts [expr {$failed ? "FAIL views_sdc" : "PASS views_sdc"}]
+  puts [expr {$failed ? "FAIL views_sdc_$set_name" : "PASS views_sdc_$set_name"}]
   exit $failed
 }
 
 # each timing view in place of the block: the worst slack of each port group against the flat block's, setup at slow
-# with the slow view and hold at fast with the fast view, both under the hand-off SDC
+# with the slow view and hold at fast with the fast view, both under the set's hand-off SDC
 if {$step eq "timing"} {
   set folder $::env(VIEW_CHECK_DIR)
+  set set_name $::env(VIEW_CHECK_SET)
   set tolerance $::env(VIEW_TIMING_TOLERANCE_PS)
   set failed 0
   puts [format "%-16s %-6s %-5s %10s %10s %8s %s" group check view flat model diff result]
   foreach {check corner index} {setup slow 0 hold fast 1} {
-    set flat [read_table $folder/flat_${mode}_${mode}_$corner.tsv]
-    set view [read_table $folder/view_${mode}_$corner.tsv]
+    set flat [read_table $folder/flat_handoff_$corner.tsv]
+    set view [read_table $folder/view_$corner.tsv]
     foreach group $groups($mode) {
       lassign $group name direction patterns judged
       set block [lindex [dict get $flat [list group $name]] $index]
@@ -236,7 +245,7 @@ if {$step eq "timing"} {
       puts [format "%-16s %-6s %-5s %10s %10s %8s %s" $name $check $corner $block $model $difference $result]
     }
   }
-  puts [expr {$failed ? "FAIL views_timing_$mode" : "PASS views_timing_$mode"}]
+  puts [expr {$failed ? "FAIL views_timing_$set_name" : "PASS views_timing_$set_name"}]
   exit $failed
 }
 

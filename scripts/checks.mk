@@ -8,6 +8,11 @@ UTILIZATION_STAGE ?= scan_swap
 SLVT_STAGE ?= final
 IDLE_POWER_MAX_PCT := 15
 
+# a target made for one speed grade ends in the grade's name, or in it and -fails; its stem gives the grade, whose
+# core period goes to every timer session that reads the functional SDC
+target_grade = $(firstword $(subst -, ,$*))
+grade_period = CORE_PERIOD_PS=$(GRADE_PERIOD_PS_$(target_grade))
+
 # a check's log must hold one PASS or FAIL line for each item, or the check fails
 show_items = grep -E '^(PASS|FAIL)' $(1) || { tail -20 $(1); echo "$(1) has no result"; exit 1; }; \
   test $$(grep -c -E '^(PASS|FAIL)' $(1)) -eq $(2) || { echo "$(1) has not every result"; exit 1; }
@@ -95,30 +100,44 @@ check-utilization-fails: $(BUILD)/$(UTILIZATION_STAGE).odb scripts/check_utiliza
 check-slvt-fails: $(BUILD)/$(SLVT_STAGE).odb scripts/check_utilization_slvt.tcl
 	$(call expect_failure,slvt)
 
-# idle power against full load, on the last layout stage: routed with extracted parasitics, else placed
+# idle power against full load at each speed grade, with the workload run at the grade's period, on the last layout
+# stage: routed with extracted parasitics, else placed
 POWER_STAGE ?= $(if $(wildcard $(BUILD)/final.odb),final,detail_place)
 POWER_SPEF = $(if $(filter final,$(POWER_STAGE)),$(BUILD)/final.spef)
-POWER_DIR := $(CHECKS_DIR)/power
-POWER_BENCH := $(POWER_DIR)/obj/power_bench
+# the bench takes its period when it runs, so one build serves every grade
+POWER_BENCH_DIR := $(CHECKS_DIR)/power_bench
+POWER_BENCH := $(POWER_BENCH_DIR)/obj/power_bench
 # the testbench folder, which the checks of release 1.2 take from the patched copy
 TB_DIR ?= tb
 POWER_BENCH_FILES := $(addprefix $(TB_DIR)/,npe_model_pkg.sv npe_stim_pkg.sv tulle_npe_tb.sv npe_power_tb.sv)
 
 $(POWER_BENCH): $(RTL_FILES) $(wildcard $(TB_DIR)/models/*.v) $(POWER_BENCH_FILES)
-	@mkdir -p $(POWER_DIR)
+	@mkdir -p $(POWER_BENCH_DIR)
 	verilator --binary --timing --trace-saif -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module npe_power_tb --Mdir $(POWER_DIR)/obj -o power_bench $(RTL_FILES) $(wildcard $(TB_DIR)/models/*.v) \
-	  $(POWER_BENCH_FILES) > $(POWER_DIR)/build.log 2>&1 || { tail -30 $(POWER_DIR)/build.log; exit 1; }
+	  --top-module npe_power_tb --Mdir $(POWER_BENCH_DIR)/obj -o power_bench $(RTL_FILES) \
+	  $(wildcard $(TB_DIR)/models/*.v) $(POWER_BENCH_FILES) > $(POWER_BENCH_DIR)/build.log 2>&1 \
+	  || { tail -30 $(POWER_BENCH_DIR)/build.log; exit 1; }
 
-idle-power idle-power-fails: $(POWER_BENCH) $(BUILD)/$(POWER_STAGE).odb $(POWER_SPEF) scripts/idle_power.py scripts/idle_power.tcl
-	python3 scripts/idle_power.py $(POWER_BENCH) $(POWER_DIR) $(if $(filter %-fails,$@),--spoil)
-	@status=0; POWER_DB=$(BUILD)/$(POWER_STAGE).odb POWER_SPEF=$(POWER_SPEF) POWER_WORKLOAD=$(POWER_DIR)/workload.tsv \
-	  POWER_IDLE=$(POWER_DIR)/idle$(if $(filter %-fails,$@),_spoiled).tsv \
-	  $(call layout_status,scripts/idle_power.tcl,$(POWER_DIR)/$@.log) || status=1; \
-	grep -E '^(POWER|METHOD)' $(POWER_DIR)/$@.log; $(call show_items,$(POWER_DIR)/$@.log,1); \
-	if [ $@ = idle-power-fails ]; then \
+# each grade's activity and report in a folder of its own, the failing run's beside it
+IDLE_POWER_RUNS := $(foreach grade,$(GRADES),idle-power-$(grade) idle-power-$(grade)-fails)
+.PHONY: $(IDLE_POWER_RUNS)
+power_spoiled = $(filter %-fails,$@)
+power_dir = $(CHECKS_DIR)/$(target_grade)/power$(if $(power_spoiled),_spoiled)
+
+idle-power: $(addprefix idle-power-,$(GRADES))
+idle-power-fails: $(addsuffix -fails,$(addprefix idle-power-,$(GRADES)))
+
+$(IDLE_POWER_RUNS): idle-power-%: $(POWER_BENCH) $(BUILD)/$(POWER_STAGE).odb $(POWER_SPEF) scripts/idle_power.py \
+  scripts/idle_power.tcl
+	python3 scripts/idle_power.py $(POWER_BENCH) $(power_dir) --period-ps $(GRADE_PERIOD_PS_$(target_grade)) \
+	  $(if $(power_spoiled),--spoil)
+	@status=0; $(grade_period) POWER_DIR=$(power_dir) POWER_DB=$(BUILD)/$(POWER_STAGE).odb POWER_SPEF=$(POWER_SPEF) \
+	  POWER_WORKLOAD=$(power_dir)/workload.tsv POWER_IDLE=$(power_dir)/idle$(if $(power_spoiled),_spoiled).tsv \
+	  $(call layout_status,scripts/idle_power.tcl,$(power_dir)/idle_power.log) || status=1; \
+	grep -E '^(POWER|METHOD)' $(power_dir)/idle_power.log; $(call show_items,$(power_dir)/idle_power.log,1); \
+	if [ -n "$(power_spoiled)" ]; then \
 	  if [ $$status -eq 0 ]; then echo "the idle power check passed a clock that never stops"; exit 1; fi; \
-	  grep -q '^FAIL idle_power ' $(POWER_DIR)/$@.log; \
+	  grep -q '^FAIL idle_power ' $(power_dir)/idle_power.log; \
 	else exit $$status; fi
 
 # the abstract against the routed block: reserved M7 tracks open and supply straps in place in R0 and MY, pins, pin
@@ -146,48 +165,61 @@ check-abstract-fails: $(BUILD)/$(ABSTRACT_STAGE).odb scripts/check_abstract.tcl
 	@grep -q -E '^FAIL reserved_m7_tracks ' $(CHECKS_DIR)/abstract_spoiled.log \
 	  || { echo "the reserved tracks must fail on the stock abstract"; exit 1; }
 
-# timing by endpoint class on the routed block, setup at SS and hold at FF, one corner a session as sign-off times it
+# timing by endpoint class on the routed block at each speed grade, setup at SS and hold at FF, one corner a session
+# as sign-off times it
 # The routed block is read as it stands and is no prerequisite, so that a copied layout never starts the flow.
-.PHONY: timing-classes
+CLASSES_RUNS := $(addprefix timing-classes-,$(GRADES))
+.PHONY: timing-classes $(CLASSES_RUNS)
 CLASSES_SESSIONS := func_slow func_fast shift_slow shift_fast
 # flat timing at a top reads hold up to 6 ps worse inside a block than alone, so a hold class under this is marked
 CLASSES_TOP_HOLD_MARGIN := 6
-CLASSES_REPORT := $(BUILD)/reports/timing_classes.rpt
+classes_report = $(BUILD)/reports/timing_classes_$*.rpt
 
-timing-classes: scripts/timing_classes.tcl $(FUNC_SDC) $(SHIFT_SDC)
+timing-classes: $(CLASSES_RUNS)
+
+$(CLASSES_RUNS): timing-classes-%: scripts/timing_classes.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	@for file in $(BUILD)/final.odb $(BUILD)/final.spef; do test -f $$file || { echo "$$file is missing"; exit 1; }; done
-	@mkdir -p $(dir $(CLASSES_REPORT)) $(CHECKS_DIR)
-	@rm -f $(CLASSES_REPORT) $(CHECKS_DIR)/classes_*.rpt
+	@mkdir -p $(dir $(classes_report)) $(CHECKS_DIR)/$*
+	@rm -f $(classes_report) $(CHECKS_DIR)/$*/classes_*.rpt
 	@for session in $(CLASSES_SESSIONS); do \
-	  CLASSES_MODE=$${session%_*} CLASSES_CORNER=$${session#*_} CLASSES_DB=$(BUILD)/final.odb \
-	    CLASSES_SPEF=$(BUILD)/final.spef CLASSES_OUT=$(CHECKS_DIR)/classes_$$session.rpt \
-	    $(call run_layout,scripts/timing_classes.tcl,$(CHECKS_DIR)/classes_$$session.log); \
+	  $(grade_period) CLASSES_MODE=$${session%_*} CLASSES_CORNER=$${session#*_} CLASSES_DB=$(BUILD)/final.odb \
+	    CLASSES_SPEF=$(BUILD)/final.spef CLASSES_OUT=$(CHECKS_DIR)/$*/classes_$$session.rpt \
+	    $(call run_layout,scripts/timing_classes.tcl,$(CHECKS_DIR)/$*/classes_$$session.log); \
 	done
 	@{ printf '%-18s %-5s %-5s %-6s %9s %8s %8s %-8s %s\n' class mode check corner worst_ps under_10 under_20 \
 	    top_hold 'endpoint, startpoint'; \
-	  cat $(foreach session,$(CLASSES_SESSIONS),$(CHECKS_DIR)/classes_$(session).rpt); \
-	  short=$$(awk '$$8 == "short" {print $$1 "/" $$2}' $(CHECKS_DIR)/classes_*_fast.rpt | xargs); \
-	  echo "hold classes under $(CLASSES_TOP_HOLD_MARGIN) ps: $${short:-none}"; } > $(CLASSES_REPORT).tmp
-	@mv $(CLASSES_REPORT).tmp $(CLASSES_REPORT)
-	@cat $(CLASSES_REPORT)
+	  cat $(foreach session,$(CLASSES_SESSIONS),$(CHECKS_DIR)/$*/classes_$(session).rpt); \
+	  short=$$(awk '$$8 == "short" {print $$1 "/" $$2}' $(CHECKS_DIR)/$*/classes_*_fast.rpt | xargs); \
+	  echo "hold classes under $(CLASSES_TOP_HOLD_MARGIN) ps: $${short:-none}"; \
+	  echo "func at a core period of $(GRADE_PERIOD_PS_$*) ps"; } > $(classes_report).tmp
+	@mv $(classes_report).tmp $(classes_report)
+	@cat $(classes_report)
 
-# hand-off reports beside the views, after the sign-off command has judged this layout: the rules and idle-power
-# checks, the static drop of each rail from the sign-off report, and the scan chains as routed
-.PHONY: handoff-reports
-SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+# hand-off reports beside the views, after the sign-off command has judged this layout: the rules check, the scan
+# chains as routed and the spares, and at each speed grade the idle-power check and the static drop of each rail from
+# that grade's sign-off report
+HANDOFF_GRADE_REPORTS := $(addprefix handoff-reports-,$(GRADES))
+.PHONY: handoff-reports handoff-layout-reports $(HANDOFF_GRADE_REPORTS)
 
 # spare cells that a change file uses; the base uses none
 SPARE_CHANGES ?=
 
-handoff-reports: RULES_STAGE := final
-handoff-reports: POWER_STAGE := final
-handoff-reports: check-rules idle-power $(BUILD)/final.odb $(BUILD)/final.def scripts/scan_table.tcl \
+handoff-reports: handoff-layout-reports $(HANDOFF_GRADE_REPORTS)
+
+$(HANDOFF_GRADE_REPORTS): POWER_STAGE := final
+$(HANDOFF_GRADE_REPORTS): handoff-reports-%: idle-power-% $(BUILD)/final.def scripts/handoff_reports.py
+	@mkdir -p $(VIEWS)
+	@rm -f $(foreach report,idle_power static_drop,$(VIEWS)/$(TOP)_$*_$(report).rpt)
+	python3 scripts/handoff_reports.py idle-power $(power_dir)/idle_power.log $(VIEWS)/$(TOP)_$*_idle_power.rpt
+	python3 scripts/handoff_reports.py drop $(SIGNOFF_OUT_$*)/report.json $(BUILD)/final.def \
+	  $(VIEWS)/$(TOP)_$*_static_drop.rpt
+
+handoff-layout-reports: RULES_STAGE := final
+handoff-layout-reports: check-rules $(BUILD)/final.odb $(BUILD)/final.def scripts/scan_table.tcl \
   scripts/handoff_reports.py scripts/spare_report.tcl
 	@mkdir -p $(VIEWS) $(CHECKS_DIR)
-	@rm -f $(foreach report,rules idle_power static_drop scan_chains spares,$(VIEWS)/$(TOP)_$(report).rpt)
+	@rm -f $(foreach report,rules scan_chains spares,$(VIEWS)/$(TOP)_$(report).rpt)
 	python3 scripts/handoff_reports.py rules $(CHECKS_DIR)/rules.log $(VIEWS)/$(TOP)_rules.rpt
-	python3 scripts/handoff_reports.py idle-power $(POWER_DIR)/idle-power.log $(VIEWS)/$(TOP)_idle_power.rpt
-	python3 scripts/handoff_reports.py drop $(SIGNOFF_REPORT) $(BUILD)/final.def $(VIEWS)/$(TOP)_static_drop.rpt
 	SCAN_TABLE_DB=$(BUILD)/final.odb SCAN_TABLE_OUT=$(VIEWS)/$(TOP)_scan_chains.rpt \
 	  $(call run_layout,scripts/scan_table.tcl,$(CHECKS_DIR)/scan_table.log)
 	@status=0; SPARE_DB=$(BUILD)/final.odb SPARE_REPORT=$(VIEWS)/$(TOP)_spares.rpt SPARE_CHANGES=$(SPARE_CHANGES) \
@@ -213,7 +245,10 @@ decap-figures: scripts/decap_figures.py scripts/decap_count.tcl
 
 # hand-off SDC read back on the routed block, and each timing view in place of the block, both timed by OpenSTA as
 # the chip reads them; each table is measured afresh in a session of its own, so several can run with make -j
-.PHONY: check-views-sdc check-views-timing
+# A speed grade's hand-off SDCs are its func set and the shift set, so the shift tables serve both grades.
+VIEW_SDC_RUNS := $(addprefix check-views-sdc-,$(GRADES))
+VIEW_TIMING_RUNS := $(addprefix check-views-timing-,$(GRADES))
+.PHONY: check-views-sdc check-views-timing $(VIEW_SDC_RUNS) $(VIEW_TIMING_RUNS)
 VIEW_CHECK_DIR ?= $(VIEWS)/check
 VIEW_CHECK_CORNERS := slow fast
 # the hand-off SDC is resolved by this timer too, and its values are rounded to a thousandth of a picosecond; the
@@ -224,44 +259,64 @@ VIEW_SDC_TOLERANCE_PS := 0.5
 VIEW_TIMING_TOLERANCE_PS := 3
 VIEW_TIMER := sta
 
-view_check_sdc = $(if $(filter project,$(1)),constraints/$(2).sdc,$(VIEWS)/$(1).sdc)
-VIEW_SDC_TABLES := $(foreach mode,func shift,$(foreach corner,$(VIEW_CHECK_CORNERS),\
-  $(foreach sdc,project $(mode) $(mode)_$(corner),$(VIEW_CHECK_DIR)/flat_$(mode)_$(sdc)_$(corner).tsv)))
-VIEW_MODEL_TABLES := $(foreach mode,func shift,$(foreach corner,$(VIEW_CHECK_CORNERS),\
-  $(VIEW_CHECK_DIR)/view_$(mode)_$(corner).tsv))
+# the grade of a hand-off SDC set or of a file named after it, none for shift, and the core period for its session
+set_grade = $(filter $(GRADES),$(subst _, ,$(1)))
+set_period = $(if $(call set_grade,$(1)),CORE_PERIOD_PS=$(GRADE_PERIOD_PS_$(call set_grade,$(1))))
 
-# measure: mode, SDC name, corner, flat or view, and the view's Liberty
+# each set's tables in a folder of its own: the flat block under the project SDC, the set's pair and its corner SDC,
+# and the timing view under the pair
+VIEW_SDC_TABLES := $(foreach set,$(VIEW_SDC_SETS),$(foreach corner,$(VIEW_CHECK_CORNERS),\
+  $(foreach sdc,project handoff corner,$(VIEW_CHECK_DIR)/$(set)/flat_$(sdc)_$(corner).tsv)))
+VIEW_MODEL_TABLES := $(foreach set,$(VIEW_SDC_SETS),$(foreach corner,$(VIEW_CHECK_CORNERS),\
+  $(VIEW_CHECK_DIR)/$(set)/view_$(corner).tsv))
+table_set = $(notdir $(@D))
+table_mode = $(firstword $(subst _, ,$(table_set)))
+table_corner = $(lastword $(subst _, ,$(basename $(@F))))
+table_sdc = $(word 2,$(subst _, ,$(basename $(@F))))
+project_sdc = $(if $(filter func,$(table_mode)),$(FUNC_SDC),$(SHIFT_SDC))
+handoff_sdc = $(VIEWS)/$(table_set)$(if $(filter corner,$(table_sdc)),_$(table_corner)).sdc
+view_check_sdc = $(if $(filter project,$(table_sdc)),$(project_sdc),$(handoff_sdc))
+view_check_lib = $(VIEWS)/$(TOP)_$(if $(filter shift,$(table_mode)),shift_)$(table_corner).lib
+
+# measure: flat or view, the SDC, and the view's Liberty
 define measure_views
-@for file in $(BUILD)/final.v $(BUILD)/final.spef $(call view_check_sdc,$(2),$(1)) $(strip $(5)); do \
+@for file in $(BUILD)/final.v $(BUILD)/final.spef $(2) $(3); do \
   test -f $$file || { echo "$$file is missing"; exit 1; }; done
 @mkdir -p $(@D)
-@VIEW_CHECK_STEP=measure VIEW_CHECK_MODE=$(1) VIEW_CHECK_CORNER=$(3) VIEW_CHECK_KIND=$(4) VIEW_CHECK_LIB=$(strip $(5)) \
-  VIEW_CHECK_SDC=$(call view_check_sdc,$(2),$(1)) VIEW_CHECK_OUT=$@ \
+@$(call set_period,$(table_set)) VIEW_CHECK_STEP=measure VIEW_CHECK_MODE=$(table_mode) \
+  VIEW_CHECK_CORNER=$(table_corner) VIEW_CHECK_KIND=$(1) VIEW_CHECK_LIB=$(3) VIEW_CHECK_SDC=$(2) VIEW_CHECK_OUT=$@ \
   $(VIEW_TIMER) -no_splash -threads $(THREADS) -exit scripts/check_views.tcl > $(@:.tsv=.log) 2>&1 \
   || { tail -20 $(@:.tsv=.log); rm -f $@; exit 1; }
 @if grep -E '^(Warning|Error)' $(@:.tsv=.log) | grep -v '^Warning 1212: .*timing group from output port'; then \
   echo "$(@:.tsv=.log): a warning or error in the timer session"; rm -f $@; exit 1; fi
 endef
 
-$(VIEW_SDC_TABLES): $(VIEW_CHECK_DIR)/flat_%.tsv: scripts/check_views.tcl FORCE
-	$(call measure_views,$(firstword $(subst _, ,$*)),$(patsubst $(firstword $(subst _, ,$*))_%_$(lastword \
-	  $(subst _, ,$*)),%,$*),$(lastword $(subst _, ,$*)),flat,)
+$(VIEW_SDC_TABLES): $(VIEW_CHECK_DIR)/%.tsv: scripts/check_views.tcl FORCE
+	$(call measure_views,flat,$(view_check_sdc),)
 
-$(VIEW_MODEL_TABLES): $(VIEW_CHECK_DIR)/view_%.tsv: scripts/check_views.tcl FORCE
-	$(call measure_views,$(firstword $(subst _, ,$*)),$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),view,\
-	  $(VIEWS)/$(TOP)_$(if $(filter shift_%,$*),shift_)$(lastword $(subst _, ,$*)).lib)
+$(VIEW_MODEL_TABLES): $(VIEW_CHECK_DIR)/%.tsv: scripts/check_views.tcl FORCE
+	$(call measure_views,view,$(VIEWS)/$(table_set).sdc,$(view_check_lib))
 
-check-views-sdc: $(VIEW_SDC_TABLES)
-	@status=0; for mode in func shift; do \
-	  VIEW_CHECK_STEP=sdc VIEW_CHECK_MODE=$$mode VIEW_CORNERS='$(VIEW_CHECK_CORNERS)' \
-	    tclsh scripts/check_views.tcl || status=1; \
-	done; exit $$status
+check-views-sdc: $(VIEW_SDC_RUNS)
+check-views-timing: $(VIEW_TIMING_RUNS)
 
-check-views-timing: $(VIEW_MODEL_TABLES) $(foreach mode,func shift,$(foreach corner,$(VIEW_CHECK_CORNERS),\
-  $(VIEW_CHECK_DIR)/flat_$(mode)_$(mode)_$(corner).tsv))
-	@status=0; for mode in func shift; do \
-	  VIEW_CHECK_STEP=timing VIEW_CHECK_MODE=$$mode tclsh scripts/check_views.tcl || status=1; \
-	done; exit $$status
+# each grade's report names its own sets
+$(VIEW_SDC_RUNS): check-views-sdc-%: $(foreach corner,$(VIEW_CHECK_CORNERS),$(foreach sdc,project handoff corner,\
+  $(VIEW_CHECK_DIR)/func_%/flat_$(sdc)_$(corner).tsv $(VIEW_CHECK_DIR)/shift/flat_$(sdc)_$(corner).tsv))
+	@rm -f $(VIEW_CHECK_DIR)/views_sdc_$*.rpt
+	@status=0; for set in func_$* shift; do \
+	  VIEW_CHECK_STEP=sdc VIEW_CHECK_SET=$$set VIEW_CHECK_MODE=$${set%%_*} VIEW_CHECK_DIR=$(VIEW_CHECK_DIR)/$$set \
+	    VIEW_CORNERS='$(VIEW_CHECK_CORNERS)' tclsh scripts/check_views.tcl >> $(VIEW_CHECK_DIR)/views_sdc_$*.rpt \
+	    || status=1; \
+	done; cat $(VIEW_CHECK_DIR)/views_sdc_$*.rpt; exit $$status
+
+$(VIEW_TIMING_RUNS): check-views-timing-%: $(foreach corner,$(VIEW_CHECK_CORNERS),$(foreach table,view flat_handoff,\
+  $(VIEW_CHECK_DIR)/func_%/$(table)_$(corner).tsv $(VIEW_CHECK_DIR)/shift/$(table)_$(corner).tsv))
+	@rm -f $(VIEW_CHECK_DIR)/views_timing_$*.rpt
+	@status=0; for set in func_$* shift; do \
+	  VIEW_CHECK_STEP=timing VIEW_CHECK_SET=$$set VIEW_CHECK_MODE=$${set%%_*} VIEW_CHECK_DIR=$(VIEW_CHECK_DIR)/$$set \
+	    tclsh scripts/check_views.tcl >> $(VIEW_CHECK_DIR)/views_timing_$*.rpt || status=1; \
+	done; cat $(VIEW_CHECK_DIR)/views_timing_$*.rpt; exit $$status
 
 # the spare report must fail when the layout holds other groups than the settings name
 .PHONY: spare-report-fails
@@ -277,46 +332,53 @@ spare-report-fails: $(BUILD)/final.odb scripts/spare_report.tcl
 	  echo "the spare report passed a listed cell that is still tied"; exit 1; fi
 	grep -E "^FAIL spares" $(CHECKS_DIR)/spares_listed.log
 
-# flow and sign-off timing side by side by endpoint class, setup at SS and hold at FF: the routed block as the flow's
-# timer reads it, one corner a session as in timing-classes, against the endpoint slacks of the sign-off command's
-# reports. Neither the block nor the reports are prerequisites, so that a copied layout never starts the flow.
-# CORRELATION_SPEF may name the sign-off command's own extraction, which parts the extraction from the timer.
-.PHONY: timing-correlation
+# flow and sign-off timing side by side by endpoint class at each speed grade, setup at SS and hold at FF: the routed
+# block as the flow's timer reads it, one corner a session as in timing-classes, against the endpoint slacks of that
+# grade's sign-off reports. Neither the block nor the reports are prerequisites, so that a copied layout never starts
+# the flow. CORRELATION_SPEF may name the sign-off command's own extraction, which parts the extraction from the timer.
+CORRELATION_RUNS := $(addprefix timing-correlation-,$(GRADES))
+.PHONY: timing-correlation $(CORRELATION_RUNS)
 CORRELATION_SESSIONS := func_slow func_fast shift_slow shift_fast
-CORRELATION_SIGNOFF ?= $(patsubst %/,%,$(dir $(SIGNOFF_REPORT)))
 CORRELATION_SPEF ?= $(BUILD)/final.spef
-CORRELATION_DIR := $(CHECKS_DIR)/correlation
-CORRELATION_REPORT ?= $(CHECKS_DIR)/timing_correlation.rpt
+correlation_dir = $(CHECKS_DIR)/$*/correlation
 
-timing-correlation: scripts/timing_correlation.tcl scripts/timing_correlation.py $(FUNC_SDC) $(SHIFT_SDC)
-	@for file in $(BUILD)/final.odb $(CORRELATION_SPEF) $(CORRELATION_SIGNOFF)/report.json; do \
+timing-correlation: $(CORRELATION_RUNS)
+
+$(CORRELATION_RUNS): timing-correlation-%: scripts/timing_correlation.tcl scripts/timing_correlation.py $(FUNC_SDC) \
+  $(SHIFT_SDC)
+	@for file in $(BUILD)/final.odb $(CORRELATION_SPEF) $(SIGNOFF_OUT_$*)/report.json; do \
 	  test -f $$file || { echo "FAIL timing_correlation $$file is missing"; exit 1; }; done
-	@mkdir -p $(CORRELATION_DIR)
-	@rm -f $(CORRELATION_DIR)/correlation_*.tsv $(CORRELATION_REPORT)
+	@mkdir -p $(correlation_dir)
+	@rm -f $(correlation_dir)/correlation_*.tsv $(CHECKS_DIR)/$*/timing_correlation.rpt
 	@for session in $(CORRELATION_SESSIONS); do \
-	  CORRELATION_MODE=$${session%_*} CORRELATION_CORNER=$${session#*_} CORRELATION_DB=$(BUILD)/final.odb \
-	    CORRELATION_SPEF=$(CORRELATION_SPEF) CORRELATION_OUT=$(CORRELATION_DIR)/correlation_$$session.tsv \
-	    $(call run_layout,scripts/timing_correlation.tcl,$(CORRELATION_DIR)/correlation_$$session.log); \
+	  $(grade_period) CORRELATION_MODE=$${session%_*} CORRELATION_CORNER=$${session#*_} \
+	    CORRELATION_DB=$(BUILD)/final.odb CORRELATION_SPEF=$(CORRELATION_SPEF) \
+	    CORRELATION_OUT=$(correlation_dir)/correlation_$$session.tsv \
+	    $(call run_layout,scripts/timing_correlation.tcl,$(correlation_dir)/correlation_$$session.log); \
 	done
-	@python3 scripts/timing_correlation.py --flow $(CORRELATION_DIR) --signoff $(CORRELATION_SIGNOFF) \
+	@python3 scripts/timing_correlation.py --flow $(correlation_dir) --signoff $(SIGNOFF_OUT_$*) \
 	  --modes $(sort $(foreach session,$(CORRELATION_SESSIONS),$(firstword $(subst _, ,$(session))))) \
 	  --flow-source "$(BUILD)/final.odb with $(CORRELATION_SPEF), read by the flow's timer as in timing-classes" \
-	  --out $(CORRELATION_REPORT)
+	  --out $(CHECKS_DIR)/$*/timing_correlation.rpt
 
-# first-order droop of the root gate's wake step, with and without the decaps: the step current of the standard cells
-# from the idle-power report and the sign-off power, the rail capacitance of the decaps, the cells and the grid, and
-# the grid's resistance from the static drop; an estimate, read from the files as they stand
-.PHONY: wake-droop
+# first-order droop of the root gate's wake step at each speed grade, with and without the decaps: the step current
+# of the standard cells from the grade's idle-power report and sign-off power, the rail capacitance of the decaps, the
+# cells and the grid, and the grid's resistance from the grade's static drop; an estimate, read from the files as
+# they stand
+WAKE_RUNS := $(addprefix wake-droop-,$(GRADES))
+.PHONY: wake-droop $(WAKE_RUNS)
 WAKE_DECAP ?= $(DECAP_DIR)/decap_totals.txt
-WAKE_POWER ?= $(VIEWS)/$(TOP)_idle_power.rpt
-WAKE_REPORT ?= $(CHECKS_DIR)/wake_droop.rpt
+wake_report = $(CHECKS_DIR)/$*/wake_droop.rpt
 
-wake-droop: scripts/wake_droop.py
-	@mkdir -p $(CHECKS_DIR)
+wake-droop: $(WAKE_RUNS)
+
+$(WAKE_RUNS): wake-droop-%: scripts/wake_droop.py
+	@mkdir -p $(CHECKS_DIR)/$*
 	@python3 scripts/wake_droop.py --def $(BUILD)/final.def --tech-lef $(TECH_LEF) --spef $(BUILD)/final.spef \
-	  --decap $(WAKE_DECAP) --idle-power $(WAKE_POWER) --signoff $(SIGNOFF_REPORT) > $(WAKE_REPORT).tmp; \
-	status=$$?; cat $(WAKE_REPORT).tmp; \
-	if [ $$status -ne 0 ]; then rm -f $(WAKE_REPORT).tmp; exit 1; fi; mv $(WAKE_REPORT).tmp $(WAKE_REPORT)
+	  --decap $(WAKE_DECAP) --idle-power $(VIEWS)/$(TOP)_$*_idle_power.rpt \
+	  --signoff $(SIGNOFF_OUT_$*)/report.json > $(wake_report).tmp; \
+	status=$$?; cat $(wake_report).tmp; \
+	if [ $$status -ne 0 ]; then rm -f $(wake_report).tmp; exit 1; fi; mv $(wake_report).tmp $(wake_report)
 
 # signal pins of the built abstract against a released one, for the integration notes
 .PHONY: pin-moves

@@ -1,15 +1,15 @@
 #!/usr/bin/env python3
+import argparse
 import re
 import subprocess
 import sys
 from pathlib import Path
 
-USAGE = "usage: idle_power.py BENCH FOLDER [--spoil]"
 NET = re.compile(r"^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\)(?: \(T\w \d+\))* \(TC (\d+)\)")
 FIGURES = ("workload_start_ns", "workload_end_ns", "idle_start_ns", "idle_end_ns")
 SCOPE = ["npe_power_tb", "bench", "dut"]
-RUN = ["+test=workload", "+period_ns=1.0"]
 RUN_SECONDS = 300
+PERIOD = re.compile(r"^test workload seed \d+ clk period ([\d.]+) ns$")
 
 
 def fail(message):
@@ -17,11 +17,11 @@ def fail(message):
     sys.exit(1)
 
 
-def run_bench(bench, log_path, extra):
+def run_bench(bench, log_path, period_ps, extra):
+    command = [bench, "+test=workload", f"+period_ns={period_ps / 1000:g}"] + extra
     with open(log_path, "w") as log:
         try:
-            status = subprocess.run([bench] + RUN + extra, stdout=log, stderr=subprocess.STDOUT,
-                                    timeout=RUN_SECONDS).returncode
+            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=RUN_SECONDS).returncode
         except subprocess.TimeoutExpired:
             fail(f"the workload run timed out, see {log_path}")
     if status != 0:
@@ -29,9 +29,12 @@ def run_bench(bench, log_path, extra):
     return log_path.read_text().splitlines()
 
 
-def windows(lines, log_path):
+def windows(lines, log_path, period_ps):
     if not lines or "BENCH PASS" not in lines or any("BENCH FAIL" in line for line in lines):
         fail(f"the workload run does not pass, see {log_path}")
+    periods = [float(match.group(1)) for match in map(PERIOD.match, lines) if match]
+    if len(periods) != 1 or abs(1000 * periods[0] - period_ps) > 0.5:
+        fail(f"the workload run in {log_path} does not run its core clock at {period_ps} ps")
     found = {}
     for line in lines:
         words = line.split()
@@ -113,24 +116,27 @@ def write_window(folder, name, start, end, spoil):
 
 
 def main():
-    if len(sys.argv) not in (3, 4) or (len(sys.argv) == 4 and sys.argv[3] != "--spoil"):
-        fail(USAGE)
-    bench = sys.argv[1]
-    folder = Path(sys.argv[2])
-    spoil = len(sys.argv) == 4
+    parser = argparse.ArgumentParser()
+    parser.add_argument("bench")
+    parser.add_argument("folder", type=Path)
+    parser.add_argument("--period-ps", type=int, required=True, help="the core clock period of the speed grade")
+    parser.add_argument("--spoil", action="store_true")
+    arguments = parser.parse_args()
+    folder = arguments.folder
     folder.mkdir(parents=True, exist_ok=True)
 
     log_path = folder / "workload.log"
-    times = windows(run_bench(bench, log_path, []), log_path)
+    times = windows(run_bench(arguments.bench, log_path, arguments.period_ps, []), log_path, arguments.period_ps)
     for stop in times:
         saif = folder / f"at_{stop}.saif"
         saif.unlink(missing_ok=True)
-        run_bench(bench, folder / f"at_{stop}.log", [f"+stop_ns={stop}", f"+dump_file={saif}"])
+        run_bench(arguments.bench, folder / f"at_{stop}.log", arguments.period_ps,
+                  [f"+stop_ns={stop}", f"+dump_file={saif}"])
         if not saif.exists():
             fail(f"the run to {stop} ns wrote no activity, see {folder / f'at_{stop}.log'}")
 
     write_window(folder, "workload", times[0], times[1], False)
-    write_window(folder, "idle", times[2], times[3], spoil)
+    write_window(folder, "idle", times[2], times[3], arguments.spoil)
 
 
 if __name__ == "__main__":

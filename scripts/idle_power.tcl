@@ -123,10 +123,11 @@ proc window_power {label path} {
 lassign [window_power workload $::env(POWER_WORKLOAD)] full full_matched
 lassign [window_power idle $::env(POWER_IDLE)] idle idle_matched
 
+set period [format %g [get_property [get_clocks clk] period]]
 puts "METHOD activity of every register, clock gate output, macro output and input port from the RTL run of the\
-workload, annotated by name on the netlist of [file tail $::env(POWER_DB)] ($registers registers, $macro_pins\
-macro outputs, $input_ports input ports); the rest propagated by the timer; typical corner; $parasitics;\
-an estimate, since the SRAM views are typical-only"
+workload at a core period of $period ps, annotated by name on the netlist of [file tail $::env(POWER_DB)] ($registers\
+registers, $macro_pins macro outputs, $input_ports input ports); the rest propagated by the timer; typical corner;\
+$parasitics; an estimate, since the SRAM views are typical-only"
 set share [expr {$full > 0 ? 100.0 * $idle / $full : 100.0}]
 set ok [expr {$full > 0 && $share <= $::env(IDLE_POWER_MAX_PCT) && $full_matched > 0 && $idle_matched > 0}]
 puts [format "%s idle_power          idle %.3f mW is %.1f%% of full load %.3f mW (limit %s%%)" \

@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
-# usage: scripts/run_bench.sh BUILD_FOLDER [JOBS]
+# usage: scripts/run_bench.sh BUILD_FOLDER [JOBS] [PERIOD_NS]
 set -euo pipefail
 
 build=$1
 jobs=${2:-4}
+period=${3:-1.0}
 mkdir -p "$build"
 
 # sources and runs from design.json
@@ -39,7 +40,7 @@ for run in "${runs[@]}"; do
   log="$build/run$index.log"
   read -r -a words <<< "$run"
   status=0
-  timeout 300 "$build/obj/bench" "${words[@]}" +period_ns=1.0 > "$log" 2>&1 || status=$?
+  timeout 300 "$build/obj/bench" "${words[@]}" +period_ns="$period" > "$log" 2>&1 || status=$?
   # the simulator's own report after the end does not count as the bench's last line
   last=$(grep -v -E '^\s*$|^- ' "$log" | tail -1 || true)
   if [[ $status -eq 0 && $last == "BENCH PASS" ]] && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' "$log"; then

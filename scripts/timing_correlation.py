@@ -35,6 +35,8 @@ class Block:
         self.clock_of = {}
         self.ports = {}
         self.port_clocks = {}
+        # clock -> period in ps
+        self.periods = {}
         # endpoint -> (slack in ps, startpoint, launch clock, capture clock), worst per endpoint
         self.paths = {}
 
@@ -97,6 +99,8 @@ def read_flow(path):
                     block.clock_of[instance_of(fields[2])] = fields[1]
                 elif kind == "port":
                     block.ports[fields[1]] = fields[2]
+                elif kind == "clock":
+                    block.periods[fields[1]] = float(fields[2])
                 elif kind == "path":
                     block.add_path(float(fields[2]), fields[3], fields[4], fields[5], fields[6])
                 elif kind == "end":
@@ -135,6 +139,8 @@ def read_signoff(path, side):
                     block.gates.update(fields[3:])
                 elif kind == "port":
                     block.ports[fields[1]] = fields[2]
+                elif kind == "clock":
+                    block.periods[fields[1]] = float(fields[2]) * 1000
                 elif kind == "sdc" and fields[1] in ("set_input_delay", "set_output_delay"):
                     clock = fields[fields.index("-clock") + 1].split(":", 1)[1]
                     block.port_clocks[fields[-1].split(":", 1)[1]] = clock
@@ -189,6 +195,10 @@ def main():
                 raise ReportError(f"{report} has no figure {key}")
             if abs(figures[key] * 1000 - worst) > 0.05:
                 raise ReportError(f"{report}: {key} is not the worst slack of its timing report")
+            if flow.periods.keys() != signoff.periods.keys() or any(
+                    abs(period - signoff.periods[clock]) > 0.5 for clock, period in flow.periods.items()):
+                raise ReportError(f"the flow times {mode} with the periods {flow.periods} ps, the sign-off run with "
+                                  f"{signoff.periods} ps")
             flow_table = class_table(flow)
             signoff_table = class_table(signoff)
             for name in CLASSES:

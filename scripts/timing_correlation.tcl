@@ -18,6 +18,12 @@ read_sdc $constraints
 set output $::env(CORRELATION_OUT)
 set channel [open $output.tmp w]
 
+# clock periods, which must be the sign-off run's
+foreach clock [all_clocks] {
+  set period [expr {[sta::time_ui_sta [get_property $clock period]] * 1e12}]
+  puts $channel "clock\t[get_full_name $clock]\t[format %.3f $period]"
+}
+
 # kinds of start and end
 foreach cell [get_cells -filter "ref_name =~ fakeram_*"] {
   puts $channel "macro\t[get_full_name $cell]"

@@ -156,15 +156,19 @@ def signal_capacitance(path):
 
 def power_report(path):
     found = {}
+    period = None
     with open(need(path)) as text:
         for line in text:
             match = re.match(r"POWER (workload|idle)\s+standard cells ([\d.]+) mW \(sequential ([\d.]+), "
                              r"combinational ([\d.]+), clock ([\d.]+)\)", line)
             if match:
                 found[match.group(1)] = [float(value) for value in match.groups()[1:]]
-    if set(found) != {"workload", "idle"}:
-        raise InputError(f"{path} gives no standard-cell power of both the workload and idle windows")
-    return found
+            match = re.match(r"METHOD .* at a core period of ([\d.]+) ps", line)
+            if match:
+                period = float(match.group(1)) * 1e-12
+    if set(found) != {"workload", "idle"} or period is None:
+        raise InputError(f"{path} gives no standard-cell power of both the workload and idle windows, or no period")
+    return found, period
 
 
 def decap_capacitance(path):
@@ -208,7 +212,10 @@ def main():
     decap_supply, decap, _ = decap_capacitance(arguments.decap)
     if abs(decap_supply - supply) > 0.01:
         raise InputError(f"the decap figure is at {decap_supply} V, the power and drop at {supply:.3f} V")
-    power = power_report(arguments.idle_power)
+    power, power_period = power_report(arguments.idle_power)
+    if abs(power_period - signoff["period"]) > 0.5e-12:
+        raise InputError(f"the idle power is at a period of {power_period * 1e12:g} ps, the sign-off run at "
+                         f"{signoff['period'] * 1e12:g} ps")
     cells, nets = signal_capacitance(arguments.spef)
     cells *= HIGH_SHARE
     grid = grid_capacitance(supply_shapes(arguments.layout), minimum_widths(arguments.tech_lef))
