@@ -12,6 +12,10 @@ module npe_result_drain #(
   input  logic [8:0]   read_pointer,
   input  logic [255:0] read_data,
   output logic         pop,
+  (* keep *)
+  output logic         pop_if_ready,
+  (* keep *)
+  output logic         pop_if_not_ready,
   output logic         page_done,
   output logic         res_valid_q,
   input  logic         res_ready,
@@ -90,17 +94,27 @@ module npe_result_drain #(
   logic              return_slot_q;
 
   logic       take;
+  logic       take_if_ready;
+  logic       take_if_not_ready;
   logic       beat_final;
   logic       frees;
   logic       available;
+  logic       pop_allowed;
   logic [4:0] head_count;
 
+  // res_ready arrives late in the cycle, so both outcomes are decided from registers and res_ready only selects.
+  // The two pops are kept as nets, or synthesis folds res_ready back into the middle of the pop decision.
   assign head_count = slot_count[slot_head_q];
-  assign take = (!res_valid_q || res_ready) && slot_full[slot_head_q];
+  assign take_if_ready = slot_full[slot_head_q];
+  assign take_if_not_ready = !res_valid_q && slot_full[slot_head_q];
+  assign take = res_ready ? take_if_ready : take_if_not_ready;
   assign beat_final = second_half_q || (head_count <= 5'd8);
   assign frees = take && beat_final;
   assign available = read_pointer != write_pointer;
-  assign pop = read_turn && available && ((slots_q != 2'd2) || frees);
+  assign pop_allowed = read_turn && available;
+  assign pop_if_ready = pop_allowed && ((slots_q != 2'd2) || (take_if_ready && beat_final));
+  assign pop_if_not_ready = pop_allowed && ((slots_q != 2'd2) || (take_if_not_ready && beat_final));
+  assign pop = res_ready ? pop_if_ready : pop_if_not_ready;
 
   always_ff @(posedge clk) begin
     if (pop) begin

@@ -43,6 +43,8 @@ module npe_result_path (
   logic         refund_valid;
   logic [9:0]   refund;
   logic         pop;
+  logic         pop_if_ready;
+  logic         pop_if_not_ready;
   logic         page_done;
   logic [8:0]   write_pointer;
   logic [8:0]   read_pointer;
@@ -81,25 +83,27 @@ module npe_result_path (
   npe_result_drain #(
     .PAGES(PAGES)
   ) u_drain (
-    .clk          (clk),
-    .reset        (reset),
-    .read_turn    (!phase_q),
-    .push         (push),
-    .push_column  (push_column),
-    .push_last    (push_last),
-    .push_count   (push_count),
-    .write_pointer(write_pointer),
-    .read_pointer (read_pointer),
-    .read_data    (read_data),
-    .pop          (pop),
-    .page_done    (page_done),
-    .res_valid_q  (res_valid_q),
-    .res_ready    (res_ready),
-    .res_data     (res_data),
-    .res_count    (res_count),
-    .res_column   (res_column),
-    .res_last     (res_last),
-    .busy         (drain_busy)
+    .clk             (clk),
+    .reset           (reset),
+    .read_turn       (!phase_q),
+    .push            (push),
+    .push_column     (push_column),
+    .push_last       (push_last),
+    .push_count      (push_count),
+    .write_pointer   (write_pointer),
+    .read_pointer    (read_pointer),
+    .read_data       (read_data),
+    .pop             (pop),
+    .pop_if_ready    (pop_if_ready),
+    .pop_if_not_ready(pop_if_not_ready),
+    .page_done       (page_done),
+    .res_valid_q     (res_valid_q),
+    .res_ready       (res_ready),
+    .res_data        (res_data),
+    .res_count       (res_count),
+    .res_column      (res_column),
+    .res_last        (res_last),
+    .busy            (drain_busy)
   );
 
   // credit
@@ -116,23 +120,33 @@ module npe_result_path (
   logic [4:0]  space_cost;
   logic [3:0]  space_return;
   logic [4:0]  space_trim;
-  logic [4:0]  space_free;
+  logic [12:0] space_kept;
+  logic [12:0] space_popped;
+  logic        kept_fits;
+  logic        popped_fits;
   logic [1:0]  slot_cost;
   logic [9:0]  slot_return;
   logic        page_open_next;
+  logic [12:0] space_used_if_ready;
+  logic [12:0] space_used_if_not_ready;
   logic [12:0] space_used_next;
   logic [10:0] debt_sum;
   logic [10:0] debt_cut;
   logic [2:0]  slot_debt_next;
   logic [3:0]  pages_next;
   logic [3:0]  pages_needed;
+  logic        credit_others;
+  logic        credit_if_ready;
+  logic        credit_if_not_ready;
 
   assign page_first = issue && !page_open_q;
   assign space_cost = !issue ? 5'd0 : page_first ? 5'd24 : 5'd8;
   assign space_return = absorb ? 4'd8 - absorb_count : 4'd0;
   assign space_trim = (push && push_last) ? push_count : 5'd0;
-  assign space_free = pop ? 5'd16 : 5'd0;
-  assign space_used_next = space_used_q + {8'd0, space_cost} - {9'd0, space_return} - {8'd0, space_trim} - {8'd0, space_free};
+  assign space_kept = space_used_q + {8'd0, space_cost} - {9'd0, space_return} - {8'd0, space_trim};
+  assign space_popped = space_kept - 13'd16;
+  assign kept_fits = space_kept <= 13'(SPACE - 24);
+  assign popped_fits = space_popped <= 13'(SPACE - 24);
 
   assign slot_cost = !issue ? 2'd0 : (issue_last && !page_odd_q) ? 2'd2 : 2'd1;
   assign slot_return = refund_valid ? refund : 10'd0;
@@ -143,6 +157,15 @@ module npe_result_path (
   assign page_open_next = issue ? !issue_last : page_open_q;
   assign pages_next = pages_q + {3'd0, page_first} - {3'd0, page_done};
   assign pages_needed = pages_next + {3'd0, !page_open_next};
+
+  // The pop frees a word in the cycle of res_ready, which comes late from the port, so the next space and credit
+  // are formed for both values of res_ready and it selects between them at the registers.
+  assign credit_others = (slot_debt_next < DEBT_LIMIT) && (pages_needed <= 4'(PAGES));
+  assign space_used_if_ready = pop_if_ready ? space_popped : space_kept;
+  assign space_used_if_not_ready = pop_if_not_ready ? space_popped : space_kept;
+  assign credit_if_ready = credit_others && (pop_if_ready ? popped_fits : kept_fits);
+  assign credit_if_not_ready = credit_others && (pop_if_not_ready ? popped_fits : kept_fits);
+  assign space_used_next = res_ready ? space_used_if_ready : space_used_if_not_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -161,7 +184,7 @@ module npe_result_path (
       space_used_q <= space_used_next;
       slot_debt_q <= slot_debt_next;
       pages_q <= pages_next;
-      credit <= (space_used_next <= 13'(SPACE - 24)) && (slot_debt_next < DEBT_LIMIT) && (pages_needed <= 4'(PAGES));
+      credit <= res_ready ? credit_if_ready : credit_if_not_ready;
       busy <= (pages_next != 4'd0) || drain_busy;
     end
   end

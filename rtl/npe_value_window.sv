@@ -64,17 +64,20 @@ module npe_value_window (
   assign input_valid_next = !front_free || spare_valid || accept;
   assign spare_valid_next = !front_free && (spare_valid || accept);
 
+  // The beat registers load whenever val_ready_q is set, beat or not, to keep val_valid off about a thousand
+  // enables. Their contents are only read while input_valid or spare_valid is set, and val_ready_q is only set while
+  // the spare is empty.
   always_ff @(posedge clk) begin
     if (front_free && spare_valid) begin
       input_data <= spare_data;
       input_count <= spare_count;
       input_last <= spare_last;
-    end else if (front_free && accept) begin
+    end else if (front_free && val_ready_q) begin
       input_data <= val_data;
       input_count <= accept_count;
       input_last <= val_last;
     end
-    if (accept) begin
+    if (val_ready_q) begin
       spare_data <= val_data;
       spare_count <= accept_count;
       spare_last <= val_last;
