@@ -6,7 +6,9 @@ through the plan and the requirements later, and one more (A1) came from the ben
 cases come from a reading of the signed-off block and its scripts, each then shown by a check or a test. The V cases
 come from a reading of release 1.0, one run of its ``make signoff``, and the plan of release 1.1. The W cases come
 from a reading of release 1.1, one clean-clone run of its ``make signoff``, and the plan of release 1.2. The X cases
-come from a reading of release 1.2, one clean-clone run of its ``make signoff``, and the plan of release 1.3. Each
+come from a reading of release 1.2, one clean-clone run of its ``make signoff``, and the plan of release 1.3. The Y
+cases come from a reading of release 1.3, one clean-clone run of its ``make signoff``, and the plan of release 1.4,
+the 1.2 GHz grade. Each
 row gives the failing case, its severity, the fix now in the design, and the bench run or flow run that covers it.
 Bench runs are named by their ``+test`` argument.
 
@@ -338,7 +340,7 @@ Bench runs are named by their ``+test`` argument.
        51.97%. The west edge, the rows and the macro rows stay; the east pins move 0.256 um with the edge, and 17
        south test pins move 0.256 um. All 24 spare groups stay on their grid rule.
      - ``make check-utilization``; ``make check-abstract``; ``make pin-moves``; ``runs/outline.rst``;
-       integration notes, release 1.3 outline
+       integration notes of release 1.3 (``756ce4d``), outline section
    * - X4
      - The bench is at the command's twelve runs and CI at 2,581 s, so new tests can't be new runs.
      - medium
@@ -370,3 +372,48 @@ Bench runs are named by their ``+test`` argument.
      - low
      - The README gives one measured figure with its commit: 1,364 s on ``043ff59``.
      - README, open items
+   * - Y1
+     - The grade's limits bound the longest ``set_max_delay`` of each mode at 0.833 ns, but both SDC files bounded the
+       crossings, ``rst_n`` and ``hresetn`` at 1,000 ps and ``func.sdc`` also bounded ``scan_out`` at 1,000 ps, so a
+       layout closed at 1.2 GHz would still fail the grade's constraint check.
+     - high
+     - Every ``set_max_delay`` in both modes is 833 ps, one core period of the 1.2 GHz grade, which the 1.0 GHz
+       limits accept too. ``func.sdc`` takes the core period from ``CORE_PERIOD_PS`` and the stream budgets as 40%
+       and 45% of it.
+     - sign-off ``sdc``, ``constrained`` and ``exceptions`` of both configurations on one layout (runs/closure_1_4.rst)
+   * - Y2
+     - The largest 3:2 outline under the die-area goal holds about 8,176 um2 of scan-inserted cells with spares at
+       52%, about 100 um2 over release 1.3, and synthesis at 0.833 ns could pass that.
+     - high
+     - The area is checked at the first synthesis at 0.833 ns. Speed comes from threshold voltage, the clock tree
+       and sizing in placement. The two RTL changes add no flop.
+     - floorplan report of each layout run (scan-inserted area with spares against 52% of the free core) and the
+       ``die_area_um2`` goal of both configurations
+   * - Y3
+     - The input budget falls by 67 ps where the period falls by 167 ps, so the port-input class, at +67 ps at
+       1.0 GHz, would read about -33 ps: ``res_ready`` to the result path's credit and ``val_valid`` through the
+       enables of the value window's beat registers.
+     - medium
+     - ``res_ready`` only selects between next states formed from registers for both of its values, and the beat
+       registers load on ``val_ready`` alone, so ``val_valid`` reaches only the valid bits. Each port keeps its cycle
+       behaviour.
+     - ``make rtl-change-proof`` (every output equal to release 1.3's modules in every cycle) with
+       ``rtl-change-proof-fails``; the locked bench at 1.0 and 0.833 ns; port-input timing class
+   * - Y4
+     - The locked crossing bench fixes its core period at 1.0 ns and its forced delay assumes five core edges of
+       margin, where the design has four at 0.833 ns.
+     - low
+     - A crossing test of the project's own sweeps the phase of ``hclk`` against a 0.833 ns ``clk`` with reset
+       pulses of either domain against pending reads and writes, and forces the request synchronizer four edges late.
+     - ``make sim-crossing-grade`` and ``sim-crossing-grade-fails`` (three spoiled copies, mutant 28 among them)
+   * - Y5
+     - Running coverage and mutants for both configurations would take CI to about 2,560 s.
+     - low
+     - CI keeps coverage and mutants on the 1.0 GHz configuration and runs the grade's lock, design and bench beside
+       it, with the flow in a third lane.
+     - CI (README gives its time and commit)
+   * - Y6
+     - Without a locked grade limits file the lock check only notes that the grade's limits are the project's own.
+     - low
+     - The grade's limits are in the lock and the grade's configuration includes them.
+     - sign-off ``lock`` of both configurations

@@ -151,13 +151,13 @@ apart by the low byte of ``ID``: 1 in releases 1.0 and 1.1, and 2 in releases 1.
 in ``ERRORS[5]``. ``make change`` makes a later metal-only change from a change file (``CHANGE_FILE``), after
 ``make change-base`` has found the routed block equal to the released one (``flow/released.sha256``).
 
-Release 1.3 outline
+Release 1.4 outline
 -------------------
 
-Release 1.3 is a new slot in the accelerator. The folded RTL needs about 15 um2 more cells, so the outline search
-moved the east edge out by one group of four M7 tracks: 212.768 um by 142.020 um (30,217.3 um2) in place of 212.512 um
-by 142.020 um. The height, the rows, the macro rows and the west edge are unchanged. ``make pin-moves`` compares the
-abstract's pins with release 1.2's:
+Release 1.4 is a new slot in the accelerator. The netlist synthesized at the 1.2 GHz grade's period needs about
+19 um2 more cells than release 1.3's, so the outline search moved the east edge out by one group of four M7 tracks:
+213.024 um by 142.020 um (30,253.7 um2) in place of 212.768 um by 142.020 um. The height, the rows, the macro rows and
+the west edge are unchanged. ``make pin-moves PIN_RELEASE=756ce4d`` compares the abstract's pins with release 1.3's:
 
 .. list-table::
    :header-rows: 1
@@ -171,15 +171,15 @@ abstract's pins with release 1.2's:
    * - east edge: ``hclk``, ``hresetn``, ``ahb_*``, ``res_*``
      - 230
      - 0.256 um east with the edge, same layer and height
-   * - south edge: ``test_mode``, 4 of the ``scan_in`` and 12 of the ``scan_out`` pins
-     - 17
+   * - south edge: ``scan_en``, 12 of the ``scan_in`` and 5 of the ``scan_out`` pins
+     - 18
      - 0.256 um east, same layer
-   * - south edge: ``scan_en`` and the other scan pins
-     - 17
+   * - south edge: ``test_mode`` and the other scan pins
+     - 16
      - none
 
 The reserved M7 tracks keep their rule (0.016 um plus multiples of 0.256 um from the origin in R0 and MY), and there
-is one more of them (832). The M9 straps stay centred on the vertical centre line at the 3.712 um pitch, so each
+is one more of them (833). The M9 straps stay centred on the vertical centre line at the 3.712 um pitch, so each
 moved 0.128 um east from the origin; the M8 straps do not move. ``make check-abstract`` holds the outline, the
 pins, the straps in MY and the open reserved tracks in both orientations.
 

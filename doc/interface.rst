@@ -429,8 +429,9 @@ low until the reset has ended and the core has counted 12 cycles after its two-s
 taken while the core is in reset. All pages, values, results, column contexts, sticky errors and registers are
 cleared; the SRAM contents are kept. After a core reset the page decoder must restart both streams at the first beat
 of the same page, so that the n-th level page and the n-th value page again belong together. An AHB transfer that
-needs the core while it is in reset, or that is pending when the core reset is asserted, ends with an ERROR
-response.
+needs the core while it is in reset, or that is pending when the core reset is asserted and that the core has not yet
+answered, ends with an ERROR response. A transfer that the core answered before the core reset was asserted ends
+with OKAY and its read data, even when its data phase ends during the reset.
 
 **Fabric reset** (``hresetn``). ``ahb_hreadyout`` is 1 with an OKAY response while ``hresetn`` is low. A transfer
 whose address phase falls in the first cycle after ``hresetn`` rises is taken, and its data phase is held with

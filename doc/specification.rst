@@ -68,6 +68,15 @@ sixteen values. The window is read in the issue cycle, and a value beat moves in
 after that cycle's consumption. The spare register lets ``val_ready`` be a flop and still take a beat every cycle
 whatever the number of non-null slots in each level beat.
 
+Two port inputs arrive late in the cycle and reach many registers, so neither one enters a wide enable or an adder.
+The input and spare registers load ``val_data`` at every edge at which ``val_ready`` is high, whether or not a beat
+is offered. Their contents are read only while their valid bits are set, and ``val_ready`` is high only while the
+spare is empty, so only the two valid bits and ``val_ready`` itself depend on ``val_valid``. In the result path every
+register that ``res_ready`` reaches (the output beat, the drain's slot state, the FIFO space count and ``credit``)
+has its next state formed from registers for both values of ``res_ready``, which then selects one of the two ahead of
+the register. Both changes keep every port's cycle behaviour of release 1.3, and ``make rtl-change-proof`` shows the
+changed modules equal to release 1.3's at their ports in every cycle.
+
 Two page contexts are held, so at most two pages are in the pipeline at once. A context slot, and the term set of
 the same index, is reused only after the result path has retired the page that used it.
 
@@ -309,8 +318,8 @@ macros, with the pins and names of the LEF, for RTL and netlist simulation.
 Floorplan
 ---------
 
-Data flows from west to east. The outline is 212.768 um by 142.020 um (3:2, long east-west) with a core margin of
-2.16 um. Its width is twice the M7 track offset plus 831 groups of four M7 tracks (0.256 um a group), so that a
+Data flows from west to east. The outline is 213.024 um by 142.020 um (3:2, long east-west) with a core margin of
+2.16 um. Its width is twice the M7 track offset plus 832 groups of four M7 tracks (0.256 um a group), so that a
 mirrored copy keeps every fourth M7 track, counted from its origin, on the chip's grid. The core height is a whole
 number of rows (0.27 um), 510 rows here. The M4 tracks lie at 0.012 + 0.048k um, so a macro standing at a multiple
 of 0.048 um keeps its M4 pins on their tracks. The south macro row stands on the core's bottom edge (2.160 um), and
@@ -318,13 +327,14 @@ the north row at the highest multiple of 0.048 um at or below the core top less 
 than 0.048 um above the north row lies inside its halo.
 
 The outline is the smallest within 0.5% of 3:2 at which the standard-cell area of the scan-inserted netlist, with
-its spare cells, is at most 52% of the core area less the macros and their halos. The netlist has 8,032.9 um2 of
-standard cells once its flops are counted as scan flops, and the 24 spare groups add 43.4 um2, so 8,076.3 um2 at 52%
-need at least 15,531.3 um2 of free core. The smallest outline that meets this is 831 groups by 510 rows, which leaves
-15,539.1 um2 (51.97%) and has an area of 212.768 x 142.020 = 30,217.3 um2, under the die-area limit of the block (at
-most 30,406 um2). Release 1.1 and 1.2 had 830 groups, which the count-limit flag in the RTL of release 1.3 would take
-to 52.10%. The floorplan report ``outline_candidates.rpt`` lists the outlines around it, and
-``runs/outline.rst`` gives them.
+its spare cells, is at most 52% of the core area less the macros and their halos. The netlist synthesized at the
+1.2 GHz grade's period has 8,051.8 um2 of standard cells once its flops are counted as scan flops, and the 24 spare
+groups add 43.4 um2, so 8,095.2 um2 at 52% need at least 15,567.7 um2 of free core. The smallest outline that meets
+this is 832 groups by 510 rows, which leaves 15,568.8 um2 (52.00%, 51.996% before rounding) and has an area of
+213.024 x 142.020 = 30,253.7 um2, under the die-area limit of the block (at most 30,406 um2). Release 1.3 had 831
+groups. The largest outline under that limit, 833 groups by 512 rows, would hold at most about 8,176 um2 at 52%, so
+the netlist may grow by about 80 um2 before the outline rule and the die-area limit part. The floorplan report
+``outline_candidates.rpt`` lists the outlines around it, and ``runs/outline.rst`` gives them.
 
 The sixteen ``fakeram_256x64`` macros stand upright in a north row along the top of the core and a south row along
 its bottom. From west to east each row holds a level-buffer pair, two bitmap pairs and a result-FIFO pair. The two
@@ -447,6 +457,81 @@ asynchronous-reset cells, stay out of the chains, and no chain ends on a synchro
 have an inverted output only, so the data inverts at every flop of a chain. ``scan_en`` gets its own buffer tree.
 ``scan_out`` is tied low in the RTL until stitching.
 
+Speed grades
+------------
+
+One layout serves two products: the 1.0 GHz part and the 1.2 GHz part, whose core period is 0.833 ns. The fabric
+clock, the scan clock and every other target are the same for both. ``constraints/func.sdc`` takes the core period
+from the variable ``CORE_PERIOD_PS`` (1000 or 833) and sets the page-decoder and result budgets as 40% of it in and
+45% out, the share of the period that the accelerator keeps between its blocks. Every ``set_max_delay`` in both
+modes is 833 ps, one core period of the faster grade. The flow builds the layout at 833 ps, whose bounds are all at
+least as tight as those of 1.0 GHz, and each grade's sign-off configuration times the same layout at its own period.
+
+Threshold voltages follow the cones that need them, and the flavours share one footprint, so the choice costs no
+area. Synthesis is given the RVT, LVT and SLVT cells of every function with a small price on leakage, so it takes a
+faster flavour only on a path that misses the period without one, and synthesis fails when SLVT passes 25% of the
+cells. Placement and routing repair swap the flavour of a cell only on a path that fails setup, and hold repair adds
+delay cells, almost all of them RVT, so short paths keep RVT and hold at FF does not grow with the faster cells. The
+flops are RVT scan flops but for about 240 that repair made LVT, and the clock tree is built of LVT buffers. ``make vt-cones`` counts the flavours of the routed block by the
+cone of the registers that each cell feeds, a cell that feeds several cones counting in the first of the table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cone (endpoint registers)
+     - cells
+     - LVT
+     - SLVT
+   * - range terms (``u_lanes.*.u_term``), from the expansion crossbar
+     - 11,824
+     - 23.4%
+     - 5.9%
+   * - rest of the lanes, bitmap select and combine
+     - 4,565
+     - 6.7%
+     - 2.0%
+   * - aligner, window and crossbar
+     - 17,133
+     - 11.0%
+     - 5.5%
+   * - level reader, context to the bitmap address
+     - 3,359
+     - 11.0%
+     - 3.4%
+   * - rest of the level path
+     - 1,391
+     - 4.4%
+     - 1.7%
+   * - reducer
+     - 3,444
+     - 13.0%
+     - 1.8%
+   * - result path (packer, FIFO, drain)
+     - 9,882
+     - 3.4%
+     - 1.4%
+   * - term table
+     - 2,439
+     - 0.3%
+     - 0.5%
+   * - control, configuration and crossing
+     - 3,884
+     - 3.2%
+     - 1.4%
+   * - no register cone (clock tree, port buffers, spares)
+     - 4,108
+     - 15.5%
+     - 0.2%
+
+Of the 62,029 routed cells, 11.2% are LVT and 3.46% SLVT, against the limit of 25% SLVT. The range terms behind
+the crossbar are the critical cone, as the timing classes show. The figures are from the layout of
+``runs/closure_1_4.rst``.
+
+The clock tree spends skew between the two stages around the crossbar: its value registers are clocked later than
+the mean, which gives time to the level reader's paths into the crossbar and takes it from the crossbar's paths into
+the range terms. The two classes end within about 15 ps of each other at sign-off, so the tree is left to place that
+skew itself. Port registers take no useful skew and stay within the port-skew window of the sign-off clocks check.
+
 Budgets
 -------
 
@@ -457,12 +542,13 @@ Budgets
      - derivation
    * - register to register
      - 1,000 ps less 30 ps of setup uncertainty, 5% late derate and about 60 ps of flop overhead leaves about 850 ps
-       of logic and wire at SS
+       of logic and wire at SS; at 833 ps about 680 ps
    * - page-decoder inputs
      - 1,000 ps less the 400 ps input delay leaves 600 ps from the port to the first register, which stands at the
-       west edge
+       west edge; at 833 ps the delay is 333 ps and 500 ps remain, 100 ps less where internal paths lose 167 ps
    * - result outputs
-     - 1,000 ps less the 450 ps output delay leaves 550 ps from the last register, which stands at the east edge
+     - 1,000 ps less the 450 ps output delay leaves 550 ps from the last register, which stands at the east edge; at
+       833 ps the delay is 375 ps and 458 ps remain
    * - AHB-Lite
      - 2,500 ps less 1,000 ps each way leaves 1,500 ps inside the block on the fabric clock
    * - bitmap read
@@ -477,7 +563,10 @@ Budgets
    * - throughput
      - 4,096 levels at eight a cycle is 512 cycles, plus at most eight at a page switch
    * - macro power
-     - 16 x 5 mW + 3 x 1 mW = 83 mW at full rate
+     - 16 x 5 mW + 3 x 1 mW = 83 mW at full rate at 1.0 GHz, and 16 x 6 mW + 3 x 1.2 mW = 99.6 mW at 1.2 GHz
+   * - area
+     - the die-area limit of 30,406 um2 allows 833 groups by 512 rows, which hold about 8,176 um2 of scan-inserted
+       cells with spares at 52%; the netlist has 8,095.2 um2
    * - static IR drop
      - 2% of the supply on each rail, measured from the block's M8 and M9 pins; the chip grid's own drop adds to it
        and is budgeted at the chip level
