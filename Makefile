@@ -150,8 +150,8 @@ vt-cones: scripts/vt_cones.tcl
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_GRADE_CHECKS ?= lock,design,bench
 CI_THREADS := $(LAYOUT_THREADS)
-CI_SIGNOFF_CORES := 8
-CI_GRADE_CORES := 4
+CI_SIGNOFF_CORES := 10
+CI_GRADE_CORES := 3
 CI_LOG := build/ci
 ci:
 	@rm -rf $(CI_LOG) && mkdir -p $(CI_LOG)
