@@ -91,3 +91,24 @@ rtl-change-proof-fails: $(RTL_CHANGE_INPUTS) $(RTL_FILES)
 	  fi; \
 	done; \
 	exit $$failed
+
+# mutant 12 of the sign-off draw (bit 2 of pages_needed inverted in the credit's page term), which the locked bench
+# does not see; the result path proof must give a counterexample at credit, in about eleven minutes
+.PHONY: rtl-change-proof-mutant
+RTL_MUTANT_DIR := $(RTL_CHANGE_DIR)/mutant
+rtl-change-proof-mutant: $(RTL_CHANGE_INPUTS) $(RTL_FILES)
+	@rm -rf $(RTL_MUTANT_DIR) && mkdir -p $(RTL_MUTANT_DIR)/result_path
+	@$(call released_rtl,$(RTL_CHANGE_DIR)/released)
+	@sed "s/(pages_needed <= 4'(PAGES))/({pages_needed[3], ~pages_needed[2], pages_needed[1:0]} <= 4'(PAGES))/" \
+	  rtl/npe_result_path.sv > $(RTL_MUTANT_DIR)/result_path/npe_result_path.sv
+	@! cmp -s rtl/npe_result_path.sv $(RTL_MUTANT_DIR)/result_path/npe_result_path.sv \
+	  || { echo "rtl-change-proof-mutant: the mutant found nothing to change"; exit 1; }
+	@sed "s#^rtl/npe_result_path.sv\$$#$(RTL_MUTANT_DIR)/result_path/npe_result_path.sv#" $(RTL_CHANGE_SBY) \
+	  > $(RTL_MUTANT_DIR)/result_path/rtl_change.sby
+	@$(call run_change_sby,$(RTL_MUTANT_DIR)/result_path,$(RTL_MUTANT_DIR)/result_path/rtl_change.sby,result_path); \
+	if [ "$$status" = FAIL ] && grep -q 'failed assertion npe_result_path_change_check\.' \
+	    $(RTL_MUTANT_DIR)/result_path/result_path.log; then \
+	  echo "rtl-change-proof-mutant: the result path proof fails on mutant 12, as it must"; \
+	else \
+	  echo "rtl-change-proof-mutant: no counterexample for mutant 12 ($$status)"; exit 1; \
+	fi
