@@ -27,20 +27,27 @@ summary of each rail, the scan chain table and the spare-cell report beside the 
      - ``func`` timing views, also in ``views/``
    * - ``tulle_npe_shift_slow.lib``, ``tulle_npe_shift_typical.lib``, ``tulle_npe_shift_fast.lib``
      - ``shift`` timing views
-   * - ``func.sdc``, ``shift.sdc``
-     - port budgets as numbers, setup delays at SS and hold delays at FF
-   * - ``func_slow.sdc`` and the like
-     - port budgets of one mode at one corner
-   * - ``tulle_npe_rules.rpt``, ``tulle_npe_idle_power.rpt``, ``tulle_npe_static_drop.rpt``,
-       ``tulle_npe_scan_chains.rpt``, ``tulle_npe_spares.rpt``
+   * - ``func_1g0.sdc``, ``func_1g2.sdc``, ``shift.sdc``
+     - port budgets as numbers, setup delays at SS and hold delays at FF, ``func`` at each speed grade
+   * - ``func_1g2_slow.sdc`` and the like
+     - port budgets of one mode and grade at one corner
+   * - ``tulle_npe_1g0_idle_power.rpt``, ``tulle_npe_1g2_idle_power.rpt``, ``tulle_npe_1g0_static_drop.rpt``,
+       ``tulle_npe_1g2_static_drop.rpt``
+     - idle power and static drop at each grade's workload and macro power
+   * - ``tulle_npe_rules.rpt``, ``tulle_npe_scan_chains.rpt``, ``tulle_npe_spares.rpt``
      - hand-off reports
+
+A chip that runs the core clock at 1.0 GHz uses ``func_1g0.sdc`` and one that runs it at 1.2 GHz uses
+``func_1g2.sdc``. Both describe the same layout, and the timing views serve both, since the Liberty arcs do not
+depend on the period. Only the ``minimum_period`` of ``clk`` (801 ps at SS) moves with the grade at which the views
+are written, and by well under a picosecond.
 
 Abstract and placement
 ----------------------
 
-The abstract is a ``CLASS BLOCK`` macro of 212.768 um by 142.020 um with ``ORIGIN 0 0`` and ``SYMMETRY Y``. The block
+The abstract is a ``CLASS BLOCK`` macro of 213.024 um by 142.020 um with ``ORIGIN 0 0`` and ``SYMMETRY Y``. The block
 may be placed as R0 or mirrored about its vertical axis (MY), and in no other orientation. Its origin must be placed
-at a multiple of 0.256 um on the chip's M7 grid. The 832 reserved M7 tracks then lie at 0.016 um plus multiples of
+at a multiple of 0.256 um on the chip's M7 grid. The 833 reserved M7 tracks then lie at 0.016 um plus multiples of
 0.256 um from the block origin in both orientations, and they are the chip's reserved tracks.
 
 The abstract's pins are the block's own shapes: the stream and configuration pins on M4 and M6 at the west and east
@@ -114,11 +121,11 @@ Port timing
 -----------
 
 The port budgets count from the mean clock arrival at the block's registers. Page-decoder inputs, and ``res_ready``,
-may arrive 400 ps after the clock edge; result outputs, ``lvl_ready`` and ``val_ready`` are valid 450 ps before the
-next edge. AHB-Lite has 1.0 ns each way on ``hclk``, ``hresetn`` included. In ``shift`` every port has 3.0 ns each
+may arrive 40% of the core period after the clock edge (400 ps at 1.0 GHz, 333 ps at 1.2 GHz); result outputs,
+``lvl_ready`` and ``val_ready`` are valid 45% of the period before the next edge (450 ps and 375 ps). AHB-Lite has 1.0 ns each way on ``hclk``, ``hresetn`` included. In ``shift`` every port has 3.0 ns each
 way. The hand-off SDC gives each budget as a number from the clock edge at the port, which is the budget plus the
-insertion of the register nearest the mean, late for setup and early for hold. ``func.sdc`` and ``shift.sdc`` are
-exact for setup at SS and hold at FF; a scenario at another corner uses the SDC of that corner.
+insertion of the register nearest the mean, late for setup and early for hold. ``func_1g0.sdc``, ``func_1g2.sdc``
+and ``shift.sdc`` are exact for setup at SS and hold at FF; a scenario at another corner uses the SDC of that corner.
 
 The Liberty views are written without the outside driver, so the chip's own cells drive the block's inputs, clock
 ports included, and the chip applies its 5% derate to the block's arcs as to any other cell. The functional views

@@ -529,8 +529,11 @@ the crossbar are the critical cone, as the timing classes show. The figures are 
 
 The clock tree spends skew between the two stages around the crossbar: its value registers are clocked later than
 the mean, which gives time to the level reader's paths into the crossbar and takes it from the crossbar's paths into
-the range terms. The two classes end within about 15 ps of each other at sign-off, so the tree is left to place that
-skew itself. Port registers take no useful skew and stay within the port-skew window of the sign-off clocks check.
+the range terms. At 833 ps the sign-off command reads +40.3 ps on the crossbar's paths into the range terms, +65.6 ps
+on the reader's paths into the crossbar and +94.0 ps on the reader's context into the lanes' bitmap address, all
+above the worst port path (+36.6 ps), so the tree is left to place that skew itself. A trial of the tree builder's
+own useful skew moved no arrival. Port registers take no useful skew and stay within the port-skew window of the
+sign-off clocks check.
 
 Budgets
 -------
