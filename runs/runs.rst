@@ -227,3 +227,24 @@ routed as the stage says. ``signoff.csv`` holds the main figures of the last who
      - 12 gcell edges one track over after global route
      - 0
      - 8,753
+   * - :doc:`closure_1_4`, release 1.3's RTL at the 1.2 GHz grade's constraints
+     - ``6d650ff``, session build
+     - routed and filled; the grade's sign-off timing groups only (``--only``), 8 passed
+     - 61,872
+     - +33.0 at 833 ps (sign-off)
+     - 0
+     - +12.9 (sign-off)
+     - not read
+     - 0
+     - not read
+   * - :doc:`closure_1_4`, port-input changes
+     - ``b051e72`` (layout inputs of ``9e5be04``), session build and a fresh build folder
+     - routed and filled; whole sign-off of both configurations with the record; faults run again with the fault R1
+       of ``9e5be04``
+     - 62,029
+     - +136.8 at 1.0 ns, +36.6 at 833 ps (sign-off)
+     - 0
+     - +14.2 (sign-off)
+     - 2 gcell edges one track over after global route
+     - 0
+     - 8,819

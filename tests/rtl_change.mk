@@ -93,7 +93,7 @@ rtl-change-proof-fails: $(RTL_CHANGE_INPUTS) $(RTL_FILES)
 	exit $$failed
 
 # mutant 12 of the sign-off draw (bit 2 of pages_needed inverted in the credit's page term), which the locked bench
-# does not see; the result path proof must give a counterexample at credit, in about eleven minutes
+# does not see; the result path proof must give a counterexample at credit, which took 11 to 15 minutes
 .PHONY: rtl-change-proof-mutant
 RTL_MUTANT_DIR := $(RTL_CHANGE_DIR)/mutant
 rtl-change-proof-mutant: $(RTL_CHANGE_INPUTS) $(RTL_FILES)
