@@ -258,7 +258,7 @@ reports, and `change-trial-fails`. Each of these takes a `-1g0` or `-1g2` suffix
 `SIGNOFF_FLAGS=--release` applies the release bars. Every layout stage runs at eight threads, the default, so a
 rebuild gives the same database. After a release run, `make released-hashes` writes the hashes of its DEF and GDS
 to `flow/released.sha256`. `make formal`, `make inside-checks`, `make sim-crossing`, `make sim-crossing-grade`,
-`make rtl-change-proof`, `make reducer-unit`, `make aligner-unit`, `make vt-cones` and `make bench
+`make rtl-change-proof`, `make rtl-change-proof-mutant`, `make reducer-unit`, `make aligner-unit`, `make vt-cones` and `make bench
 BENCH_PERIOD_NS=0.833` run outside CI. The targets `check-fails`, `check-rules-fails`, `check-utilization-fails`,
 `check-slvt-fails`, `idle-power-fails`, `sim-x-fails`, `check-abstract-fails`, `spare-report-fails`,
 `formal-fails`, `inside-checks-fails`, `reducer-unit-fails`, `sim-crossing-fails`, `sim-crossing-grade-fails`,
