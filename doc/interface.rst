@@ -10,7 +10,8 @@ Ports
 -----
 
 All stream ports are sampled on the rising edge of ``clk`` and the AHB-Lite ports on the rising edge of ``hclk``. A
-stream transfer takes place on an edge where valid and ready are both high.
+stream transfer takes place on an edge where valid and ready are both high. A valid may fall before its beat is
+taken.
 
 .. list-table::
    :header-rows: 1
@@ -144,9 +145,11 @@ value beats up to and including the beat with ``val_last``. Every page has at le
 no value. The n-th value page belongs to the n-th level page since reset. A slot's value is non-null when its
 definition level equals the column's ``MAX_DEF``.
 
-The page decoder may send the levels of page N+1 while the values of page N are consumed. The block holds two level
-pages and starts a page's values only once all its levels are in, so ``lvl_ready`` stays low while two pages wait.
-The decoder must therefore offer the values of page N without waiting for the levels of page N+2 to be taken.
+The page decoder may send the levels of page N+1 while the values of page N are consumed. The block holds two pages
+in its level buffer. A page leaves the buffer once all its beats are in the six-beat issue queue, which holds beats
+of at most two pages, so the levels of up to four pages can be taken before the first value beat, or of five when
+the first page has only null levels. The decoder must therefore offer the values of page N without waiting for the
+levels of page N+2 to be taken.
 
 Sustained rate
 --------------
@@ -162,7 +165,7 @@ The results of each level page are returned in page order. A page's results are 
 row order, and the row closed by ``lvl_end``. Each beat carries up to eight results from ``res_data[15:0]`` up,
 ``res_count`` of them, and every beat of a page has the page's column in ``res_column``. ``res_last`` marks the last
 beat of a page. A page that closes no row gives one beat with ``res_count`` = 0 and ``res_last`` = 1. Result bits
-above ``res_count`` are undefined.
+above ``res_count`` are undefined, and they are held with the beat until it is taken.
 
 The results of a page are split into beats as follows. They are grouped in words of sixteen, the last word partial.
 Each word gives one beat of its first eight results, or of all of them when it holds eight or fewer, and a second
@@ -222,8 +225,9 @@ closing depth-2 list adds, and the bit is set at the latest on the edge on which
 FIFO. It is set only while the row's depth-1 list is open, neither null nor empty. A row that ends at ``0xFFFD``, a
 row whose depth-1 list is null or empty, and any row of an any or all column never set it, whatever their number of
 elements. Like every sticky bit it stays set until a write of 1 to it or a core reset, and a write that clears it in
-the cycle of a new set leaves it set. Each later beat of a row whose count stands at ``0xFFFE`` sets it again, so a
-clear while such a row is still open can be followed by a new set before the row ends.
+the cycle of a new set leaves it set. Each later beat of a row whose count stands at ``0xFFFE`` sets it again, and so
+does the closing of the row, whether by the first level of the next row or at the end of a page with ``lvl_end``. A
+clear while such a row is still open can therefore be followed by a new set up to the closing of the row.
 
 The following example has D = 2, ``PRESENT_1`` = 1, ``ELEMENT_1`` = 2, ``PRESENT_2`` = 3, ``ELEMENT_2`` = 4,
 ``MAX_DEF`` = 5, any at depth 2 and all at depth 1, and the term x = 5. The row ``[[5, 1, 1], [5]]`` has the levels
@@ -264,7 +268,8 @@ Malformed input
 ---------------
 
 Each case has a fixed outcome and a sticky bit in ``ERRORS``. None stops the streams or changes another column's
-context.
+context. A case sets its bit by the time the last result beat of its page is taken, except for values that arrive
+later, which set ``VALUE_OVERRUN`` at the second edge of ``clk`` after their value beat is taken.
 
 .. list-table::
    :header-rows: 1
@@ -285,11 +290,12 @@ context.
      - the page keeps the column of its first beat
      - ``COLUMN_CHANGE``
    * - a page of more than 512 beats
-     - the page keeps its first 512 beats, all with eight slots; the beats after them are taken and dropped, and the
-       ``lvl_end`` of the page's ``lvl_last`` beat still holds
+     - the page keeps its first 512 beats, all with eight slots. The beats after them are taken and dropped, and the
+       ``lvl_end`` of the page's ``lvl_last`` beat still holds. Their levels need no values and set no
+       ``LEVEL_RANGE``, and a column change on them sets ``COLUMN_CHANGE``.
      - ``PAGE_OVERFLOW``
 
-A level with a repetition level above 0 that starts a column chunk is taken as starting a row, as step 1 above
+A level with a repetition level from 1 to D that starts a column chunk is taken as starting a row, as step 1 above
 says, and sets no bit.
 
 From revision 2 on, ``ERRORS`` also holds ``COUNT_LIMIT``, which marks a count that reached its limit (see
@@ -325,7 +331,8 @@ the core clock domain and back, so it takes several wait states; their number is
      - ``STATUS``
      - RO
      - 1
-     - [0] ``IDLE``: no level page held, no value held, no beat in the pipeline and no result waiting
+     - [0] ``IDLE``: no level page held, no value held, no beat in the pipeline and no result waiting, sampled when
+       the core carries out the read, between the address phase and the end of the data phase
    * - ``0x00C``
      - ``ERRORS``
      - RW1C
@@ -383,7 +390,7 @@ the core clock domain and back, so it takes several wait states; their number is
      - RW
      - 0
      - [3:0] ``MAX_DEF``, [6:4] ``MAX_REP`` (5 to 7 act as 4), [9:8] ``OP1`` (0 any, 1 all, 2 and 3 count),
-       [12:10] ``OP2`` to ``OP4`` (0 any, 1 all), [16] ``MEMBERSHIP``, [17] ``COMBINE_OR``
+       [10] ``OP2``, [11] ``OP3``, [12] ``OP4`` (each 0 any, 1 all), [16] ``MEMBERSHIP``, [17] ``COMBINE_OR``
    * - ``0x104`` + 16c
      - ``LEVELS`` of column c
      - RW
@@ -416,6 +423,9 @@ these registers or to the table applies from some page of the column that has no
 fixed. A bitmap write takes effect between two beats: beats before it read the old word and beats after it the new
 one. The host gets a fixed outcome by writing only while ``STATUS.IDLE`` is 1.
 
+``STATUS.IDLE`` can be 1 while a column holds an open row (see `Row results`_). The ``SHAPE`` and ``LEVELS`` of such
+a column must not be changed until the row is closed, and the result of that row is undefined if they are.
+
 A table access and the loading of a page's terms share the table's port. The access waits while a load is in
 progress, and neither affects the other.
 
@@ -430,14 +440,21 @@ taken while the core is in reset. All pages, values, results, column contexts, s
 cleared; the SRAM contents are kept. After a core reset the page decoder must restart both streams at the first beat
 of the same page, so that the n-th level page and the n-th value page again belong together. An AHB transfer that
 needs the core while it is in reset, or that is pending when the core reset is asserted and that the core has not yet
-answered, ends with an ERROR response. A transfer that the core answered before the core reset was asserted ends
-with OKAY and its read data, even when its data phase ends during the reset.
+answered, ends with an ERROR response. A transfer that the core answered at least two ``hclk`` cycles before
+``rst_n`` falls ends with OKAY and its read data, even when its data phase ends during the reset. One answered later
+may end with either response, and a write that ends with ERROR there may have taken effect.
+
+The core leaves its reset at the 14th edge of ``clk`` after ``rst_n`` rises, and the fabric side sees it leave two
+``hclk`` edges later. A transfer whose address phase is sampled at or before the first ``hclk`` edge after the core
+leaves its reset still ends with ERROR, and every later transfer is answered normally. A synchronizer whose first
+stage takes the change one edge late moves these edges by one cycle of its clock.
 
 **Fabric reset** (``hresetn``). ``ahb_hreadyout`` is 1 with an OKAY response while ``hresetn`` is low. A transfer
 whose address phase falls in the first cycle after ``hresetn`` rises is taken, and its data phase is held with
 ``ahb_hreadyout`` low until the fabric side of the crossing has left reset, four ``hclk`` cycles after its
 two-stage synchronizer, and the access is done. A core-side access in flight when the fabric reset is asserted may
-or may not take effect, and returns nothing. The streams are not affected.
+or may not take effect, and returns nothing. Apart from such an access, the registers and the SRAM contents keep
+their values. The streams are not affected.
 
 Sleep
 -----
@@ -445,6 +462,7 @@ Sleep
 The core stops its own clock when it is idle: no input valid, no work in flight and no configuration access pending.
 It sleeps from the third edge of ``clk`` after the last result beat is taken, as long as both input valids stay low,
 no AHB transfer is in its data phase and ``hresetn`` has been high for eight ``hclk`` cycles. ``lvl_ready`` and
-``val_ready`` are low from the second edge. While the core sleeps, the first transfer is taken at exactly the third
-edge after its valid rises. A valid that rises before the second edge after the last result beat finds its ready
-high and is taken at the next edge. An AHB access wakes the core. The fabric clock is never stopped.
+``val_ready`` are low from the second edge. After a core reset it sleeps under the same conditions from the third edge
+after the reset ends, the 17th after ``rst_n`` rises. While the core sleeps, the first transfer is taken at exactly
+the third edge after its valid rises. A valid that rises before the second edge after the last result beat finds its
+ready high and is taken at the next edge. An AHB access wakes the core. The fabric clock is never stopped.

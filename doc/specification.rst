@@ -256,9 +256,9 @@ Clocks and resets
 ``clk`` passes one root clock gate (``npe_clock_gate``, an ICG whose test enable is ``test_mode``) next to its
 port. The wake flag, the synchronizers of the configuration request and of the fabric reset, and the core reset
 synchronizer and stretch counter are clocked ahead of the gate. The wake flag is registered from ``lvl_valid``,
-``val_valid``, a pending configuration request, the synchronized fabric reset, ``busy``, any ready flop being high,
-and the core reset with two edges after it. ``ready_enable`` is the OR of ``lvl_valid``, ``val_valid`` and ``busy``,
-all of which also wake the core, so a ready flop can be high only while the next edge reaches it.
+``val_valid``, a pending configuration request, the synchronized fabric reset, ``busy`` and the core reset with two
+edges after it. ``ready_enable`` is the OR of ``lvl_valid``, ``val_valid`` and ``busy``, all of which also wake the
+core, so a ready flop can be high only while the next edge reaches it.
 
 ``hclk`` has no gate. The AHB-Lite address phase capture and ``ahb_hreadyout`` are reset from the first stage of
 the fabric reset synchronizer, so that a transfer in the first cycle after ``hresetn`` rises is taken. This relies on
