@@ -12,8 +12,6 @@ module npe_packer #(
   output logic [4:0]         push_count,
   output logic               absorb,
   output logic [3:0]         absorb_count,
-  output logic               refund_valid,
-  output logic [9:0]         refund,
   output logic               retire_valid,
   output logic               retire_page
 );
@@ -89,8 +87,6 @@ module npe_packer #(
   logic [INDEX-1:0] fill_q;
   logic [3:0]       pos_q;
   logic             page_empty_q;
-  logic [9:0]       page_beats_q;
-  logic [8:0]       page_words_q;
   logic [INDEX-1:0] head_q;
 
   logic [INDEX-1:0] fill_next;
@@ -101,9 +97,6 @@ module npe_packer #(
   logic             spills;
   logic             closes_empty;
   logic             closes_full;
-  logic [9:0]       beats_final;
-  logic [8:0]       words_final;
-  logic [9:0]       reserved;
 
   assign fill_next = fill_q + 1'b1;
   assign fill_after = fill_q + 2'd2;
@@ -113,11 +106,6 @@ module npe_packer #(
   assign spills = total > 5'd16;
   assign closes_empty = comp_last_q && (total == 5'd0) && page_empty_q;
   assign closes_full = comp_last_q && (total == 5'd0) && !page_empty_q;
-
-  // write slots were charged one half word a beat and the page rounded up to whole words
-  assign beats_final = page_beats_q + 1'b1;
-  assign words_final = page_words_q + {8'd0, starts_fresh} + {8'd0, spills} + {8'd0, closes_empty};
-  assign reserved = beats_final + {9'd0, beats_final[0]};
 
   assign absorb = comp_valid_q;
   assign absorb_count = comp_count_q;
@@ -234,15 +222,11 @@ module npe_packer #(
       fill_q <= '0;
       pos_q <= 4'd0;
       page_empty_q <= 1'b1;
-      page_beats_q <= 10'd0;
-      page_words_q <= 9'd0;
       head_q <= '0;
-      refund_valid <= 1'b0;
     end else begin
       if (push) begin
         head_q <= head_q + 1'b1;
       end
-      refund_valid <= comp_valid_q && comp_last_q;
       if (comp_valid_q) begin
         if (comp_last_q) begin
           if (spills) begin
@@ -252,23 +236,15 @@ module npe_packer #(
           end
           pos_q <= 4'd0;
           page_empty_q <= 1'b1;
-          page_beats_q <= 10'd0;
-          page_words_q <= 9'd0;
         end else begin
           if (total >= 5'd16) begin
             fill_q <= fill_next;
           end
           pos_q <= total[3:0];
           page_empty_q <= page_empty_q && (comp_count_q == 4'd0);
-          page_beats_q <= beats_final;
-          page_words_q <= page_words_q + {8'd0, starts_fresh} + {8'd0, spills};
         end
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    refund <= reserved - {words_final, 1'b0};
   end
 
   // the credit keeps every buffer free before it is filled again

@@ -40,8 +40,6 @@ module npe_result_path (
   logic [4:0]   push_count;
   logic         absorb;
   logic [3:0]   absorb_count;
-  logic         refund_valid;
-  logic [9:0]   refund;
   logic         pop;
   logic         pop_if_ready;
   logic         pop_if_not_ready;
@@ -63,8 +61,6 @@ module npe_result_path (
     .push_count  (push_count),
     .absorb      (absorb),
     .absorb_count(absorb_count),
-    .refund_valid(refund_valid),
-    .refund      (refund),
     .retire_valid(retire_valid),
     .retire_page (retire_page)
   );
@@ -109,7 +105,12 @@ module npe_result_path (
   // credit
   // FIFO space is counted in results: eight for every beat in flight, returned as it arrives with fewer, and one
   // word for every page until its last word is written. Write slots are counted in half words against one a
-  // cycle, charged a beat each plus the rounding of an odd page, and the packer returns what its pages did not use.
+  // cycle, charged a beat each plus the rounding of an odd page. Slots that a page leaves unused are not returned,
+  // because the packer knows them only when the debt they were charged to may have run down.
+  // issue comes a cycle after the aligner's decision, so the credit formed in a cycle counts neither the beat that
+  // issues in that cycle nor the one that it lets issue next. The page term keeps a descriptor for each, the space
+  // margin of 24 results leaves two words for them, and the debt can pass its limit by one half word, which the
+  // packer's four buffers hold.
   logic        page_open_q;
   logic        page_odd_q;
   logic [12:0] space_used_q;
@@ -125,13 +126,11 @@ module npe_result_path (
   logic        kept_fits;
   logic        popped_fits;
   logic [1:0]  slot_cost;
-  logic [9:0]  slot_return;
   logic        page_open_next;
   logic [12:0] space_used_if_ready;
   logic [12:0] space_used_if_not_ready;
   logic [12:0] space_used_next;
-  logic [10:0] debt_sum;
-  logic [10:0] debt_cut;
+  logic [2:0]  debt_sum;
   logic [2:0]  slot_debt_next;
   logic [3:0]  pages_next;
   logic [3:0]  pages_needed;
@@ -149,10 +148,8 @@ module npe_result_path (
   assign popped_fits = space_popped <= 13'(SPACE - 24);
 
   assign slot_cost = !issue ? 2'd0 : (issue_last && !page_odd_q) ? 2'd2 : 2'd1;
-  assign slot_return = refund_valid ? refund : 10'd0;
-  assign debt_sum = {8'd0, slot_debt_q} + {9'd0, slot_cost};
-  assign debt_cut = {1'b0, slot_return} + 11'd1;
-  assign slot_debt_next = (debt_sum > debt_cut) ? 3'(debt_sum - debt_cut) : 3'd0;
+  assign debt_sum = slot_debt_q + {1'b0, slot_cost};
+  assign slot_debt_next = (debt_sum != 3'd0) ? debt_sum - 3'd1 : 3'd0;
 
   assign page_open_next = issue ? !issue_last : page_open_q;
   assign pages_next = pages_q + {3'd0, page_first} - {3'd0, page_done};
@@ -160,7 +157,7 @@ module npe_result_path (
 
   // The pop frees a word in the cycle of res_ready, which comes late from the port, so the next space and credit
   // are formed for both values of res_ready and it selects between them at the registers.
-  assign credit_others = (slot_debt_next < DEBT_LIMIT) && (pages_needed <= 4'(PAGES));
+  assign credit_others = (slot_debt_next < DEBT_LIMIT) && (pages_needed < 4'(PAGES));
   assign space_used_if_ready = pop_if_ready ? space_popped : space_kept;
   assign space_used_if_not_ready = pop_if_not_ready ? space_popped : space_kept;
   assign credit_if_ready = credit_others && (pop_if_ready ? popped_fits : kept_fits);

@@ -77,7 +77,6 @@ module npe_result_path_change_check
       assume (u_changed.u_packer.buffer_data == u_released.u_packer.buffer_data);
       assume (u_changed.u_packer.buffer_column == u_released.u_packer.buffer_column);
       assume (u_changed.u_packer.buffer_count == u_released.u_packer.buffer_count);
-      assume (u_changed.u_packer.refund == u_released.u_packer.refund);
       assume (u_changed.u_result_fifo.address_q == u_released.u_result_fifo.address_q);
       assume (u_changed.u_result_fifo.data_q == u_released.u_result_fifo.data_q);
       assume (u_changed.u_drain.page_column == u_released.u_drain.page_column);
@@ -118,11 +117,7 @@ module npe_result_path_change_check
       assert (u_changed.u_packer.fill_q == u_released.u_packer.fill_q);
       assert (u_changed.u_packer.pos_q == u_released.u_packer.pos_q);
       assert (u_changed.u_packer.page_empty_q == u_released.u_packer.page_empty_q);
-      assert (u_changed.u_packer.page_beats_q == u_released.u_packer.page_beats_q);
-      assert (u_changed.u_packer.page_words_q == u_released.u_packer.page_words_q);
       assert (u_changed.u_packer.head_q == u_released.u_packer.head_q);
-      assert (u_changed.u_packer.refund_valid == u_released.u_packer.refund_valid);
-      assert (u_changed.u_packer.refund == u_released.u_packer.refund);
       assert (u_changed.u_result_fifo.write_pointer == u_released.u_result_fifo.write_pointer);
       assert (u_changed.u_result_fifo.read_pointer == u_released.u_result_fifo.read_pointer);
       assert (u_changed.u_drain.page_column == u_released.u_drain.page_column);
