@@ -45,9 +45,9 @@ are written, and by well under a picosecond.
 Abstract and placement
 ----------------------
 
-The abstract is a ``CLASS BLOCK`` macro of 213.024 um by 142.020 um with ``ORIGIN 0 0`` and ``SYMMETRY Y``. The block
+The abstract is a ``CLASS BLOCK`` macro of 212.768 um by 142.290 um with ``ORIGIN 0 0`` and ``SYMMETRY Y``. The block
 may be placed as R0 or mirrored about its vertical axis (MY), and in no other orientation. Its origin must be placed
-at a multiple of 0.256 um on the chip's M7 grid. The 833 reserved M7 tracks then lie at 0.016 um plus multiples of
+at a multiple of 0.256 um on the chip's M7 grid. The 832 reserved M7 tracks then lie at 0.016 um plus multiples of
 0.256 um from the block origin in both orientations, and they are the chip's reserved tracks.
 
 The abstract's pins are the block's own shapes: the stream and configuration pins on M4 and M6 at the west and east
@@ -161,10 +161,11 @@ in ``ERRORS[5]``. ``make change`` makes a later metal-only change from a change 
 Release 1.4 outline
 -------------------
 
-Release 1.4 is a new slot in the accelerator. The netlist synthesized at the 1.2 GHz grade's period needs about
-19 um2 more cells than release 1.3's, so the outline search moved the east edge out by one group of four M7 tracks:
-213.024 um by 142.020 um (30,253.7 um2) in place of 212.768 um by 142.020 um. The height, the rows, the macro rows and
-the west edge are unchanged. ``make pin-moves PIN_RELEASE=756ce4d`` compares the abstract's pins with release 1.3's:
+Release 1.4 is a new slot in the accelerator. The netlist synthesized at the 1.2 GHz grade's period would fill
+release 1.3's outline to 52.12%, so the outline search added one row: 212.768 um by 142.290 um (30,274.8 um2) in
+place of 212.768 um by 142.020 um. The width, the west and east edges and the south edge stay, and the core is one
+row (0.27 um) taller. The pins of the two side edges are spread again over the taller edges. ``make pin-moves
+PIN_RELEASE=756ce4d`` compares the abstract's pins with release 1.3's:
 
 .. list-table::
    :header-rows: 1
@@ -174,21 +175,17 @@ the west edge are unchanged. ``make pin-moves PIN_RELEASE=756ce4d`` compares the
      - move
    * - west edge: ``clk``, ``rst_n``, ``lvl_*``, ``val_*``
      - 595
-     - none
+     - 567 move north by up to 0.256 um, and 159 of them change between M4 and M6
    * - east edge: ``hclk``, ``hresetn``, ``ahb_*``, ``res_*``
      - 230
-     - 0.256 um east with the edge, same layer and height
-   * - south edge: ``scan_en``, 12 of the ``scan_in`` and 5 of the ``scan_out`` pins
-     - 18
-     - 0.256 um east, same layer
-   * - south edge: ``test_mode`` and the other scan pins
-     - 16
+     - 218 move north by up to 0.256 um, and 59 of them change between M4 and M6
+   * - south edge: ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
+     - 34
      - none
 
-The reserved M7 tracks keep their rule (0.016 um plus multiples of 0.256 um from the origin in R0 and MY), and there
-is one more of them (833). The M9 straps stay centred on the vertical centre line at the 3.712 um pitch, so each
-moved 0.128 um east from the origin; the M8 straps do not move. ``make check-abstract`` holds the outline, the
-pins, the straps in MY and the open reserved tracks in both orientations.
+The reserved M7 tracks keep their rule (0.016 um plus multiples of 0.256 um from the origin in R0 and MY) and their
+number (832), and the M9 straps stay centred on the vertical centre line at the 3.712 um pitch. ``make check-abstract`` holds the outline, the pins, the straps
+in MY and the open reserved tracks in both orientations.
 
 Power
 -----

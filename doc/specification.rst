@@ -75,7 +75,16 @@ spare is empty, so only the two valid bits and ``val_ready`` itself depend on ``
 register that ``res_ready`` reaches (the output beat, the drain's slot state, the FIFO space count and ``credit``)
 has its next state formed from registers for both values of ``res_ready``, which then selects one of the two ahead of
 the register. Both changes keep every port's cycle behaviour of release 1.3, and ``make rtl-change-proof`` shows the
-changed modules equal to release 1.3's at their ports in every cycle.
+changed modules equal to release 1.3's, with the credit terms below in both, at their ports in every cycle.
+
+The result path's ``credit`` is formed from the beats issued up to the cycle before, so each of its terms keeps room
+for two beats that it has not counted, the one issued in the cycle in which it is formed and the one it lets issue.
+The page term needs a free descriptor for each of them, of eight. The FIFO space is counted in results as an upper
+bound on the words that the counted beats will take, and a margin of 24 results leaves two words for the two beats.
+Write slots are counted as a debt in half words against one a cycle, and the credit holds while the debt is below
+two, so the debt reaches three at most, which the packer's four word buffers hold. Slots that a page leaves unused
+are not returned, since the packer knows them only after the debt has run down. ``make result-credit-proof`` proves
+the buffer and descriptor bounds.
 
 Two page contexts are held, so at most two pages are in the pipeline at once. A context slot, and the term set of
 the same index, is reused only after the result path has retired the page that used it.
@@ -318,22 +327,22 @@ macros, with the pins and names of the LEF, for RTL and netlist simulation.
 Floorplan
 ---------
 
-Data flows from west to east. The outline is 213.024 um by 142.020 um (3:2, long east-west) with a core margin of
-2.16 um. Its width is twice the M7 track offset plus 832 groups of four M7 tracks (0.256 um a group), so that a
+Data flows from west to east. The outline is 212.768 um by 142.290 um (3:2, long east-west) with a core margin of
+2.16 um. Its width is twice the M7 track offset plus 831 groups of four M7 tracks (0.256 um a group), so that a
 mirrored copy keeps every fourth M7 track, counted from its origin, on the chip's grid. The core height is a whole
-number of rows (0.27 um), 510 rows here. The M4 tracks lie at 0.012 + 0.048k um, so a macro standing at a multiple
+number of rows (0.27 um), 511 rows here. The M4 tracks lie at 0.012 + 0.048k um, so a macro standing at a multiple
 of 0.048 um keeps its M4 pins on their tracks. The south macro row stands on the core's bottom edge (2.160 um), and
 the north row at the highest multiple of 0.048 um at or below the core top less the macro height. The gap of less
 than 0.048 um above the north row lies inside its halo.
 
 The outline is the smallest within 0.5% of 3:2 at which the standard-cell area of the scan-inserted netlist, with
 its spare cells, is at most 52% of the core area less the macros and their halos. The netlist synthesized at the
-1.2 GHz grade's period has 8,051.8 um2 of standard cells once its flops are counted as scan flops, and the 24 spare
-groups add 43.4 um2, so 8,095.2 um2 at 52% need at least 15,567.7 um2 of free core. The smallest outline that meets
-this is 832 groups by 510 rows, which leaves 15,568.8 um2 (52.00%, 51.996% before rounding) and has an area of
-213.024 x 142.020 = 30,253.7 um2, under the die-area limit of the block (at most 30,406 um2). Release 1.3 had 831
-groups. The largest outline under that limit, 833 groups by 512 rows, would hold at most about 8,176 um2 at 52%, so
-the netlist may grow by about 80 um2 before the outline rule and the die-area limit part. The floorplan report
+1.2 GHz grade's period has 8,055.9 um2 of standard cells once its flops are counted as scan flops, and the 24 spare
+groups add 43.4 um2, so 8,099.3 um2 at 52% need at least 15,575.6 um2 of free core. The smallest outline that meets
+this is 831 groups by 511 rows, which leaves 15,598.0 um2 (51.93%) and has an area of 212.768 x 142.290 =
+30,274.8 um2, under the die-area limit of the block (at most 30,406 um2). Release 1.3 had 831 groups by 510 rows.
+The largest outline under that limit, 833 groups by 512 rows, would hold at most about 8,176 um2 at 52%, so
+the netlist may grow by about 77 um2 before the outline rule and the die-area limit part. The floorplan report
 ``outline_candidates.rpt`` lists the outlines around it, and ``runs/outline.rst`` gives them.
 
 The sixteen ``fakeram_256x64`` macros stand upright in a north row along the top of the core and a south row along
@@ -569,7 +578,7 @@ Budgets
      - 16 x 5 mW + 3 x 1 mW = 83 mW at full rate at 1.0 GHz, and 16 x 6 mW + 3 x 1.2 mW = 99.6 mW at 1.2 GHz
    * - area
      - the die-area limit of 30,406 um2 allows 833 groups by 512 rows, which hold about 8,176 um2 of scan-inserted
-       cells with spares at 52%; the netlist has 8,095.2 um2
+       cells with spares at 52%; the netlist has 8,099.3 um2
    * - static IR drop
      - 2% of the supply on each rail, measured from the block's M8 and M9 pins; the chip grid's own drop adds to it
        and is budgeted at the chip level
