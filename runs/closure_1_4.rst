@@ -139,10 +139,77 @@ crossbar's paths into the terms and +115.7 ps on the reader's context into the l
 of the tree with 25 ps of useful skew allowed gave the same clock arrivals and 2.4 ps less setup after repair, so the
 stock balance was kept.
 
-What was not run
-----------------
+Credit mends
+------------
 
-The release run of release 1.4 (``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout) was not made. The
-project's own checks ran on the session build (rules, utilization, SLVT, abstract, four-state, scan shift, timing
-classes and idle power at both grades, and the view checks of both grades), but ``timing-correlation``,
-``handoff-reports`` and ``wake-droop`` at either grade were not run against these sign-off reports.
+A bench test of short pages behind a stalled ``res_ready`` fired the drain's descriptor assertion on ``b051e72``'s
+RTL: the credit registered from ``issue`` does not see the beat issued while it is formed, and the page term kept
+room for only one of the two beats that it has not counted, so a one-beat page could start a ninth page in eight
+descriptors. With assertions off, the model comparison saw a page's last beat with ``res_count`` 8 and ``res_last``
+0 where it had five results left. The page term was changed to ``pages_needed < 8``. A proof of the write-slot debt
+against the packer's buffers (``make result-credit-proof``, with rows arriving eight cycles after issue, as the
+lanes and the reducer deliver them, which a scratch proof of the level path, lanes and reducer outside the
+repository confirmed) then gave a counterexample in 28 cycles that did not depend on the lag. A page's unused slots
+came back from the packer about ten cycles after the page, after its charge had drained, and cancelled the charge
+of five one-beat pages that followed, so a fifth word buffer was needed. The refund was removed (``94cb479``); the buffer proof then passed by
+PDR in 338 s and the page proof by induction, and the cover run reached a debt of three, four buffers and eight
+pages. The space term was kept on its argument; PDR gave no answer in 15 minutes and induction none in 30.
+
+Both builds ran from synthesis at eight threads in the session folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - page term only
+     - both mends (``94cb479``)
+   * - synthesis at 833 ps
+     - 53,553 cells, 7,330.5 um2
+     - 52,460 cells, 7,301.6 um2, 30 flops fewer
+   * - scan-inserted with spares
+     - 8,130.3 um2
+     - 8,099.3 um2
+   * - outline
+     - 834 groups by 510 rows, 30,326.4 um2
+     - 831 groups by 511 rows, 30,274.8 um2
+   * - setup, func at SS, 833 ps (flow / sign-off)
+     - +43.0 / +51.5 ps
+     - +29.4 / +37.2 ps
+   * - setup, func at SS, 1.0 ns (sign-off)
+     - +162.0 ps
+     - +147.5 ps
+   * - hold, func at FF (flow / sign-off)
+     - +15.2 / +14.8 ps
+     - +11.2 / +10.6 ps
+   * - full-load power, 1.0 and 1.2 GHz
+     - 163.5 and 195.7 mW
+     - 163.6 and 195.8 mW
+
+The page term alone moved synthesis by 1,100 cells and 35 um2 and the outline by two groups, a change of mapping
+rather than of logic; the second mend brought both back near ``b051e72``'s. On the first build the sign-off
+command's lock, structure, grid, LVS, equivalence, parasitics, electrical, corners, crossings, RTL, macros, routing,
+clocks, sdc and DRC groups all passed before the run was stopped for the second mend. The sign-off figures of the
+second build come from ``--only`` runs with ``--record`` (size, placement, slack, power, exceptions, constrained),
+which renewed ``signoff.csv``.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8`` ran on a clean clone of ``883c003`` beside the lock, with
+an empty build folder and an empty home folder. The rebuilt DEF was byte-equal to the session build's; the GDS
+differed only as its record dates do. Both configurations ended SIGNOFF PASS with 31 checks passed (record 27 of 27,
+faults 8 of 8, rebuilt 4 of 4); frozen, antenna and levels were not applicable::
+
+    SIGNOFF PASS tulle_npe: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS tulle_npe_1g2: 31 passed; not applicable: frozen, antenna, levels
+            setup/func/SS: 0.037153 ns, u_level_path.u_aligner.beat[83]$_DFF_P_/QN to
+                           u_lanes.g_lane[2].u_lane.g_term[1].u_term.lo_above_q[1]$_DFFE_PP_/D
+            drop/VSS: 1.628 % (at most 2), 11.4 mV at u_term_table.g_table[1].u_sram.u_macro
+
+The project's own checks ran in the same target and all passed: rules, utilization (51.93%), SLVT (4.47% of 61,744
+cells), four-state, scan shift (16 chains), abstract, the view checks, timing classes, timing correlation, idle
+power (0.8% at both grades) and the hand-off reports at each grade, the decap figures, ``wake-droop`` (184 ps to a
+10% droop at 1.0 GHz and 154 ps at 1.2 GHz, full load with decaps) and ``change-trial-fails``. The target exited 0
+after 13,476 s, of which each whole sign-off took about 90 minutes. ``make released-hashes`` then wrote
+``flow/released.sha256`` from the clone's build; the session build's DEF and date-cleared GDS give the same
+hashes.

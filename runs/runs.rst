@@ -248,3 +248,36 @@ routed as the stage says. ``signoff.csv`` holds the main figures of the last who
      - 2 gcell edges one track over after global route
      - 0
      - 8,819
+   * - :doc:`closure_1_4`, credit page term only
+     - ``41e8fad`` with the page term of ``94cb479``, session build
+     - routed and filled; sign-off with ``--record`` of size, placement, slack, power, exceptions and constrained for
+       both configurations, and the layout groups of ``signoff/tulle_npe.toml`` up to DRC; replaced by the next row
+     - not read
+     - +162.0 at 1.0 ns, +51.5 at 833 ps (sign-off)
+     - 0
+     - +14.8 (sign-off)
+     - not read
+     - 0
+     - 8,800
+   * - :doc:`closure_1_4`, both credit mends
+     - ``94cb479`` (layout inputs of ``883c003``), session build
+     - routed and filled; sign-off with ``--record`` of size, placement, slack, power, exceptions and constrained for
+       both configurations
+     - 61,673
+     - +147.5 at 1.0 ns, +37.2 at 833 ps (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - 7 gcell edges one track over after global route
+     - 0
+     - 8,798
+   * - release run of release 1.4 (:doc:`closure_1_4`)
+     - ``883c003``, clean clone beside the lock
+     - routed and filled; whole sign-off of both configurations at the release bars, SIGNOFF PASS (31 passed each),
+       and the own checks
+     - 61,744
+     - +147.5 at 1.0 ns, +37.2 at 833 ps (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - 7 gcell edges one track over after global route
+     - 0
+     - 8,798

@@ -9,27 +9,20 @@ two speed grades, the 1.0 GHz part and the 1.2 GHz part, each with its own sign-
 
 ![routed layout](runs/tulle_npe_routed.png)
 
-Release 1.3 is signed off and is the last signed-off release: `make signoff SIGNOFF_FLAGS=--release` on a clean
-clone of `043ff59`, beside the lock and with an empty home folder, rebuilt every stage to GDS and views and ended
-SIGNOFF PASS for `signoff/tulle_npe.toml` with 31 checks passed, the record of `runs/signoff.csv` (27 of 27) among
-them, and every project check in the same target passed, so the target exited 0 ([release notes](doc/release_1.3.rst),
-[run record](runs/closure_1_3.rst)). Release 1.3 has release 1.2's function, the count-limit flag `ERRORS[5]` and `ID`
-`0x4E504502`, in its RTL and bench, laid out again on every layer with all 24 spare groups free. Releases 1.2
-(`5d3cb5b`), 1.1 (`a514931`) and 1.0 (`bdc8a73`) stay buildable from their commits. Every timing and power figure
-rests on the typical-only SRAM views and is an estimate.
-
-Main holds the work of release 1.4 beyond release 1.3: a 1.2 GHz grade of the same instance, signed off by its own
-configuration `signoff/tulle_npe_1g2.toml` beside `signoff/tulle_npe.toml`. The layout is built at the grade's
-constraints, and both configurations were run whole on it in a session build: `signoff/tulle_npe_1g2.toml` ended
-SIGNOFF PASS (30 passed), and `signoff/tulle_npe.toml` passed every check but `faults`, whose fault R1 no longer
-applied to the changed result path (7 of 8); with the fault rewritten (`9e5be04`), `--only faults` passed 8 of 8
-(table below, [runs/closure_1_4.rst](runs/closure_1_4.rst)). The release run of
-release 1.4, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, has not been made, so release 1.4 is not
-signed off.
+Release 1.4 is signed off and is the last signed-off release: `make signoff SIGNOFF_FLAGS=--release` on a clean
+clone of `883c003`, beside the lock and with an empty home folder, rebuilt every stage to GDS and views and ended
+SIGNOFF PASS for `signoff/tulle_npe.toml` (1.0 GHz) and for `signoff/tulle_npe_1g2.toml` (1.2 GHz), each with 31
+checks passed, the record of `runs/signoff.csv` (27 of 27) and faults (8 of 8) among them, on one DEF and GDS.
+Every project check in the same target passed too, at both grades where the check depends on the core clock
+(`wake-droop` and `change-trial-fails` among them), so the target exited 0 after 13,476 s
+([release notes](doc/release_1.4.rst), [run record](runs/closure_1_4.rst)). Release 1.4 is release 1.3's function with a 1.2 GHz grade of the same
+instance, two port-input paths restructured for it, and the result path's credit mended (RTL freeze section); release
+1.3 has the credit's faults. Releases 1.3 (`756ce4d`), 1.2 (`5d3cb5b`), 1.1 (`a514931`) and 1.0 (`bdc8a73`) stay
+buildable from their commits. Every timing and power figure rests on the typical-only SRAM views and is an estimate.
 
 ## RTL freeze
 
-The RTL was frozen at `f70a043`. Since then two changes were made. The configuration crossing loads its request
+The RTL was frozen at `f70a043`. The changes since then are given here. The configuration crossing loads its request
 fields only when the request toggles (case L3 of [doc/design_review.rst](doc/design_review.rst), `21bd11b`), which
 adds a 15-bit address-phase register. Release 1.3 folds in the count-limit flag of release 1.2 (`720ba57`), for the
 specification change of release 1.2: `ERRORS[5]` `COUNT_LIMIT` and `ID` `0x4E504502`. It is the only RTL change of
@@ -42,38 +35,49 @@ mean ([runs/closure_1_4.rst](runs/closure_1_4.rst)). `res_ready` now only select
 registers for both of its values, and the value window's beat registers load on `val_ready` alone, so `val_valid`
 reaches only the valid bits. No flop is added, and synthesis at 833 ps gives 7,295.4 um2 against 7,313.4 um2. The
 locked bench passes its twelve runs at 1.0 and 0.833 ns, and `make rtl-change-proof` proves every output of the
-three changed modules equal to release 1.3's in every cycle. The outline of main, 213.024 um by 142.020 um
-(30,253.7 um2, under the die-area limit of at most 30,406 um2), is derived in the specification's floorplan section
-from the 8,051.8 um2 of the scan-inserted netlist and the 43.4 um2 of spare cells.
+three changed modules equal to release 1.3's in every cycle, with the credit mends below applied to both.
+
+Release 1.4 also mends two terms of the result path's credit (`94cb479`), for a failing bench test and a failing
+proof. The credit is formed from the beats issued up to the cycle before, so it does not count the beat issued
+while it is formed. The page term kept a descriptor for only one of the two beats it has not counted, so behind a
+stalled `res_ready` a one-beat page could start a ninth page in eight descriptors, and the oldest waiting page's
+beats then came out with another page's count, `res_last` and column. The term now needs `pages_needed < 8`. The
+write-slot debt took back, about ten cycles after a page, the slots that the page left unused, by which time the debt
+they were charged to had run down, which could overrun the packer's four word buffers; the refund is removed. The
+stalled-pages test of the bench (in the `backpressure` run, `795a9f1`) fails on the old page term at the drain's
+descriptor assertion, and `make result-credit-proof` gives a counterexample at the packer's buffer assertion on the
+old debt. Release 1.3 has both faults. The mends remove 30 flops (the packer's page counts and refund);
+synthesis at 833 ps gives 7,301.6 um2 and 52,460 cells, and the outline becomes 831 groups by 511 rows, 212.768 um
+by 142.290 um (30,274.8 um2). `make rtl-change-proof` compares the changed modules with release 1.3's with the same
+mends applied (`tests/formal/result_path_mends.patch`).
 
 ## Targets and measured results
 
-Figures for main come from the whole sign-off of each configuration on the session build of the layout of
-`b051e72` (the layout inputs are unchanged up to `9e5be04`) and from the project's own checks on the same
-build; they are not from a release run. Every timing and power figure rests on the typical-only SRAM views and is an
-estimate.
+Figures come from the release run of release 1.4 on a clean clone of `883c003` and the project's own checks in the
+same target; its DEF was byte-equal to the session build's. Every timing and power figure rests on the typical-only
+SRAM views and is an estimate.
 
 | target | limit | 1.0 GHz (`tulle_npe`) | 1.2 GHz (`tulle_npe_1g2`) | run |
 |---|---|---|---|---|
-| core clock, setup at SS, func mode | WNS >= 0 at 1.0 and 0.833 ns | +136.8 ps | +36.6 ps (`res_ready` into the drain's slot count) | sign-off, session build |
-| hold at FF, both modes | WNS >= 0 | +14.2 ps (removal +16.5 ps) | +14.2 ps | sign-off, session build |
-| shift mode, setup at SS | WNS >= 0 | +517.8 ps | +517.8 ps | sign-off, session build |
-| `clk` insertion at SS | under 350 ps | 278 ps mean at the port registers, all within 7.6 ps of it | same layout | sign-off clocks, session build |
-| die area | at most 30,406 um2 | 30,253.7 um2 (213.024 x 142.020 um) | same layout | goals, session build |
-| starting utilization | 52% | 52.00% with the spare cells (51.996%; window of the check 51% to 52%) | same layout | `make check-utilization` |
-| placed cells | about 50,000 | 52,453 synthesized, 62,029 routed (without fill and taps; 408 of them spares), at `TERMS` = 2 | same layout | sign-off, `make check-slvt` |
-| SLVT share of instances | at most 25% | 3.46% of 62,029 routed cells (LVT 11.2%) | same layout | `make check-slvt`, `make vt-cones` |
-| sustained rate | at most 520 cycles a page | 514 (workload, 4,096 rows, 2,049 rows) | 514 (the same three) | bench of each configuration |
-| static IR drop | 2% per rail | 1.28% VDD, 1.44% VSS | 1.53% VDD, 1.72% VSS | sign-off, session build |
-| idle standard-cell power | at most 15% of full load | 0.8% (0.280 of 34.082 mW) | 0.8% (0.306 of 40.820 mW) | `make idle-power`, session build (estimate) |
-| full-load power | none | 163.7 mW, macros included | 195.9 mW, macros included | sign-off, session build |
-| clock trunks on M5 and above | zero violations | 0 (39 trunk nets) | same layout | `make check-rules` |
-| padding on cells with five or more signal pins | zero violations | 0 (31,837 cells) | same layout | `make check-rules` |
-| reserved M7 tracks | zero violations | 0 in both orientations, and open in the abstract (833 tracks) | same layout | `make check-rules`, `make check-abstract` |
-| scan shift through the sixteen chains | every chain passes | 16 of 16 on the routed netlist (15 chains of 686 or 687 flops, 1 of 99) | same layout | `make scan-sim` |
-| no control output unknown after reset | four-state simulation | pass | same RTL | `make sim-x` |
-| coverage | 90% of lines and branches | 99.68% lines, 99.10% branches | 99.68% lines, 99.10% branches | sign-off, session build |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30, survivors 12 and 28) and 100% (20 of 20) | 93.3% (28 of 30, survivors 12 and 28) and 100% (20 of 20) | sign-off, session build |
+| core clock, setup at SS, func mode | WNS >= 0 at 1.0 and 0.833 ns | +147.5 ps (`res_ready` into the drain's slot count) | +37.2 ps (crossbar value into a range term) | release run, `883c003` |
+| hold at FF, both modes | WNS >= 0 | +10.6 ps (removal +22.5 ps) | +10.6 ps (removal +22.5 ps) | release run, `883c003` |
+| shift mode, setup at SS | WNS >= 0 | +471.5 ps | +471.5 ps | release run, `883c003` |
+| `clk` insertion at SS | under 350 ps | 273 ps mean at the port registers, all within 12.8 ps of it | same layout | sign-off clocks, release run, `883c003` |
+| die area | at most 30,406 um2 | 30,274.8 um2 (212.768 x 142.290 um) | same layout | goals, release run, `883c003` |
+| starting utilization | 52% | 51.93% with the spare cells (window of the check 51% to 52%) | same layout | `make check-utilization`, release run |
+| placed cells | about 50,000 | 52,460 synthesized, 61,744 placed and routed (without fill and taps; 408 of them spares, all free), at `TERMS` = 2 | same layout | release run, `883c003` |
+| SLVT share of instances | at most 25% | 4.47% of 61,744 routed cells (LVT 13.6%) | same layout | `make check-slvt`, release run |
+| sustained rate | at most 520 cycles a page | 514 (workload, 4,096 rows, 2,049 rows) | 514 (the same three) | bench of each configuration, release run |
+| static IR drop | 2% per rail | 1.24% VDD, 1.37% VSS | 1.48% VDD, 1.63% VSS | release run, `883c003` |
+| idle standard-cell power | at most 15% of full load | 0.8% (0.287 of 34.296 mW) | 0.8% (0.311 of 41.069 mW) | `make idle-power`, release run (estimate) |
+| full-load power | none | 163.6 mW, macros included | 195.8 mW, macros included | release run, `883c003` |
+| clock trunks on M5 and above | zero violations | 0 (38 trunk nets) | same layout | `make check-rules`, release run |
+| padding on cells with five or more signal pins | zero violations | 0 (31,689 cells) | same layout | `make check-rules`, release run |
+| reserved M7 tracks | zero violations | 0 in both orientations, and open in the abstract (832 tracks) | same layout | `make check-rules`, `make check-abstract`, release run |
+| scan shift through the sixteen chains | every chain passes | 16 of 16 on the routed netlist (16 chains of 99 to 685 flops) | same layout | `make scan-sim`, release run |
+| no control output unknown after reset | four-state simulation | pass | same RTL | `make sim-x`, release run |
+| coverage | 90% of lines and branches | 99.68% lines, 99.09% branches | 99.68% lines, 99.09% branches | release run, `883c003` |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30, survivor 28) and 100% (20 of 20) | 96.7% (29 of 30, survivor 28) and 100% (20 of 20) | release run, `883c003` |
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 
@@ -110,12 +114,14 @@ the sign-off command's own proof of mutant 21 finishes in its time: a release ru
 `1e81658` settled 21 as equivalent and read 29 of 30, as did the release runs of releases 1.2 and 1.3; the release runs of
 release 1.1 read 28 of 30.
 
-## Release 1.4, in progress
+## Release 1.4
 
 Release 1.4 closes one instance under the mission's configuration (`signoff/tulle_npe.toml`, 1.0 GHz) and the
-grade's (`signoff/tulle_npe_1g2.toml`, 1.2 GHz), on one DEF and GDS. The function, the units, the macros, the ports
-and their cycle behaviour, the fabric and scan clocks, the rules and every target of the mission stay.
-[runs/closure_1_4.rst](runs/closure_1_4.rst) gives the layout runs.
+grade's (`signoff/tulle_npe_1g2.toml`, 1.2 GHz), on one DEF and GDS, and carries the mend of the result path's
+credit. The function, the units, the macros, the ports and their cycle behaviour, the fabric and scan clocks, the
+rules and every target of the mission stay. [doc/release_1.4.rst](doc/release_1.4.rst) gives the changes, the
+outline and pins, the timing by class and the figures that moved; [runs/closure_1_4.rst](runs/closure_1_4.rst) the
+layout runs.
 
 - `constraints/func.sdc` takes the core period from `CORE_PERIOD_PS` (1000 or 833), which each configuration sets
   for its `func` mode, and the page-decoder and result budgets as 40% in and 45% out of it. Every `set_max_delay`
@@ -128,8 +134,17 @@ and their cycle behaviour, the fabric and scan clocks, the rules and every targe
   (case Y4). `sim-crossing-grade-fails` sees it fail on three spoiled copies.
 - The two port-input changes of the RTL freeze section (case Y3), with `make rtl-change-proof`.
 - The layout is built from synthesis on at 833 ps. The threshold-voltage plan, the budgets at 833 ps and the outline
-  are in the specification; `make vt-cones` gives the flavours by timing cone. The outline search chose 832 groups
-  by 510 rows, so the east pins move 0.256 um with the edge (integration notes).
+  are in the specification; `make vt-cones` gives the flavours by timing cone. The outline search chose 831 groups
+  by 511 rows, release 1.3's width one row taller, so the side pins move north by up to 0.256 um and some change
+  between M4 and M6 (integration notes).
+- The result path's credit keeps room for the two beats it has not counted in each of its terms, and unused write
+  slots are no longer returned (RTL freeze section). `make result-credit-proof` proves the packer's buffers and the
+  page descriptors safe under the credit, and `result-credit-proof-fails` sees both proofs fail on spoiled copies.
+  The FIFO space term is unchanged; its argument is in the specification, and its proof did not finish.
+- The credit mend was laid out by a new run of the flow from synthesis, not by an ECO. The metal-only scripts of
+  `flow/change.mk` stay in the tree, outside the build and CI; `flow/released.sha256` now holds the hashes of
+  release 1.4's routed block from its release run, so `make change-base` and `make change` run on the layout of
+  `883c003`. Release 1.2's routed ECO stays with that release (`5d3cb5b`).
 - `make signoff` runs the whole sign-off of each configuration on the same layout, one after the other, and the
   project's clock-dependent checks at both grades. The hand-off views give an SDC for each grade and mode.
 - CI keeps coverage and mutants on the 1.0 GHz configuration and runs the grade's lock, design and bench, and the
@@ -163,15 +178,14 @@ the figures that moved; [runs/closure_1_3.rst](runs/closure_1_3.rst) the layout 
 
 ## Open items and known weaknesses
 
-- Mutants 12 and 28 survive the sign-off bench in the whole sign-off of `signoff/tulle_npe.toml` on `b051e72`
-  (28 of 30 caught; 21 was proved equivalent in that run). 12 is new with the result path of `b051e72`: it
-  inverts bit 2 of `pages_needed` in the credit's page term, which changes the credit only when exactly eight pages
-  are needed, and then only holds it back until a page drains. No result or its order changes, and the locked bench
-  judges no cycle-exact credit, so it cannot see the mutant. The proof of `make rtl-change-proof` compares every
-  output of the result path, `credit` among them, with release 1.3's in every cycle, and
-  `make rtl-change-proof-mutant` runs it on the mutant, where it gives a counterexample at `credit` after 16
-  cycles and after 26 in a second run (11 and 15 minutes). 28 removes the clear of the request synchronizer's second stage while the other side is in
-  reset, which matters only if a request toggle is still in the first stage at the edge where the clear ends. At
+- Mutant 12 of the sign-off draw on `b051e72` inverts bit 2 of `pages_needed` in the credit's page term. Under the
+  term that compared up to eight it held the credit back at exactly eight pages needed, which is the mend of
+  `94cb479`. Under the mended term, which compares below eight and reads bit 3 alone since the count never passes
+  nine, it changes nothing: `make rtl-change-proof-mutant` proves it equal to the result path in every output and
+  cycle. The draw on the mended RTL (release run of `883c003`) puts no mutant on `pages_needed`; its mutant 12 is a
+  stuck crossbar value bit, which the bench catches.
+- Mutant 28 survives the sign-off bench. It removes the clear of the request synchronizer's second stage while the
+  other side is in reset, which matters only if a request toggle is still in the first stage at the edge where the clear ends. At
   the 1.0 GHz grade the fabric drops a pending toggle within three `hclk` cycles (7.5 ns) of `rst_n` falling,
   while the core's clear lasts until the fourteenth `clk` edge after `rst_n` rises; after a fabric reset the first
   new toggle comes 2.5 ns after the fabric's stretch ends, and the stage that the mutant would pass on was sampled
@@ -184,6 +198,11 @@ the figures that moved; [runs/closure_1_3.rst](runs/closure_1_3.rst) the layout 
   about four core periods plus a third of the pulse width (below about 300 MHz at the 1.2 GHz grade, 250 MHz at
   1.0 GHz), or a stopped `hclk`, could place a toggle in the window; that is outside the specified clocks and was not
   run.
+- The stalled-pages test runs after the backpressure test inside the `backpressure` run, not as a run of its own,
+  because the sign-off bench takes twelve runs at most.
+- No bench test reaches the packer buffer overrun of the old write-slot refund; only the proof of
+  `make result-credit-proof` shows it (a counterexample in 28 cycles on the result path before `94cb479`). The FIFO space term
+  rests on its argument in the specification: its proof gave no answer in 15 minutes of PDR and 30 of induction.
 - The bench's set-and-clear sweep cannot tell which of a set and a clear in one cycle wins; the proof of
   `make inside-checks` shows it. The bench judges the flag's timing by an AHB read launched when the row's result
   shows at the port, which would also pass a set a few cycles after the FIFO push; the bound checker of
@@ -193,8 +212,8 @@ the figures that moved; [runs/closure_1_3.rst](runs/closure_1_3.rst) the layout 
 - The bench model follows the RTL in setting the flag on a beat that only closes a row standing at `0xFFFE`, which
   the interface text does not spell out; no bench check depends on it.
 - The wake step of the root gate is estimated only to first order (`make wake-droop`): the rail capacitance with
-  the decaps carries it for about 0.2 ns before the droop reaches 10% of the supply, so the chip's grid and package
-  must respond within that time. No dynamic drop was computed.
+  the decaps carries it for about 0.18 ns at 1.0 GHz and 0.15 ns at 1.2 GHz before the droop reaches 10% of the
+  supply, so the chip's grid and package must respond within that time. No dynamic drop was computed.
 - The idle-power check takes its activity from the RTL simulation of the workload, mapped onto the routed netlist
   with extracted parasitics, so its figure is an estimate. The kit has no Liberty view of the decap cells; their
   leakage comes from SPICE runs of the kit's cell netlists (`make decap-figures`).
@@ -204,9 +223,10 @@ the figures that moved; [runs/closure_1_3.rst](runs/closure_1_3.rst) the layout 
   to M7.
 - The reserved M7 tracks are shown legal for a chip wire against the abstract by a design-rule check of wires drawn
   on them; a chip router was not seen to use them unprompted.
-- Global routing leaves 2 gcell edges one track over capacity, which detailed routing clears with no violation.
-- The worst path at 1.2 GHz is again a port input: `res_ready` into the drain's slot count (+36.6 ps at sign-off),
-  through `take`, which the change of `b051e72` did not split. `(* keep *)` on the drain's two pop nets holds the
+- Global routing leaves 7 gcell edges one track over capacity, which detailed routing clears with no violation.
+- The port-input class is led by `res_ready` into the drain's slot count through `take`, which the change of
+  `b051e72` did not split: +47.3 ps at 1.2 GHz, where the worst path is a crossbar value into a range term
+  (+37.2 ps), and +147.5 ps at 1.0 GHz, where it is the worst path. `(* keep *)` on the drain's two pop nets holds the
   structure against synthesis; a change of synthesis settings should be followed by a look at the port class.
 - The value window's beat registers now follow `val_data` whenever `val_ready` is high. A page decoder that toggles
   `val_data` while `val_valid` is low raises dynamic and idle power; the bench holds the data between beats, so its
@@ -214,7 +234,11 @@ the figures that moved; [runs/closure_1_3.rst](runs/closure_1_3.rst) the layout 
 - CI took 1,355 s (22 min 35 s) on a clean clone of `5ed0992` with an empty home folder (`ci: 8 passed, 0 failed`),
   while the whole sign-off of the 1.2 GHz configuration shared the machine; 20 minutes is the aim and was missed.
   The 1.0 GHz function checks set the time (1,355 s, most of it the bench, coverage and mutant builds), beside the
-  grade's lock, design and bench (1,228 s) and the flow lane (386 s).
+  grade's lock, design and bench (1,228 s) and the flow lane (386 s). CI was not measured again on the release
+  commit.
+- In the flow's timer the SRAM-output class reads 11.5 ps looser than sign-off at 1.2 GHz (+147.3 against
+  +135.8 ps); every other setup class reads tighter in the flow (`make timing-correlation`).
+
 ## Layout of the repository
 
 | folder | contents |
@@ -258,11 +282,11 @@ reports, and `change-trial-fails`. Each of these takes a `-1g0` or `-1g2` suffix
 `SIGNOFF_FLAGS=--release` applies the release bars. Every layout stage runs at eight threads, the default, so a
 rebuild gives the same database. After a release run, `make released-hashes` writes the hashes of its DEF and GDS
 to `flow/released.sha256`. `make formal`, `make inside-checks`, `make sim-crossing`, `make sim-crossing-grade`,
-`make rtl-change-proof`, `make rtl-change-proof-mutant`, `make reducer-unit`, `make aligner-unit`, `make vt-cones` and `make bench
+`make rtl-change-proof`, `make rtl-change-proof-mutant`, `make result-credit-proof`, `make reducer-unit`, `make aligner-unit`, `make vt-cones` and `make bench
 BENCH_PERIOD_NS=0.833` run outside CI. The targets `check-fails`, `check-rules-fails`, `check-utilization-fails`,
 `check-slvt-fails`, `idle-power-fails`, `sim-x-fails`, `check-abstract-fails`, `spare-report-fails`,
 `formal-fails`, `inside-checks-fails`, `reducer-unit-fails`, `sim-crossing-fails`, `sim-crossing-grade-fails`,
-`rtl-change-proof-fails`, `change-trial-fails` and `make scan-sim SCAN_SPOIL=1` run a check on a spoiled copy or a
+`rtl-change-proof-fails`, `result-credit-proof-fails`, `change-trial-fails` and `make scan-sim SCAN_SPOIL=1` run a check on a spoiled copy or a
 bad input, where it must fail. `timing-correlation` and `wake-droop` were shown by hand to fail on a missing or
 cut-short input and on a report of the other grade's period, and `check-views-sdc` failed on the stale shift SDC of
 the record run in [runs/closure_1_1.rst](runs/closure_1_1.rst) and on the release 1.3 layout before `f9da809`
