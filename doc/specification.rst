@@ -492,55 +492,56 @@ cone of the registers that each cell feeds, a cell that feeds several cones coun
      - LVT
      - SLVT
    * - range terms (``u_lanes.*.u_term``), from the expansion crossbar
-     - 11,824
-     - 23.4%
-     - 5.9%
+     - 11,591
+     - 25.6%
+     - 6.0%
    * - rest of the lanes, bitmap select and combine
-     - 4,565
-     - 6.7%
-     - 2.0%
+     - 4,663
+     - 7.3%
+     - 3.0%
    * - aligner, window and crossbar
-     - 17,133
-     - 11.0%
-     - 5.5%
+     - 17,069
+     - 18.6%
+     - 7.7%
    * - level reader, context to the bitmap address
-     - 3,359
-     - 11.0%
-     - 3.4%
+     - 3,357
+     - 10.2%
+     - 4.9%
    * - rest of the level path
-     - 1,391
-     - 4.4%
-     - 1.7%
+     - 1,363
+     - 5.5%
+     - 1.9%
    * - reducer
-     - 3,444
-     - 13.0%
-     - 1.8%
+     - 3,350
+     - 12.9%
+     - 2.5%
    * - result path (packer, FIFO, drain)
-     - 9,882
-     - 3.4%
-     - 1.4%
+     - 9,852
+     - 3.0%
+     - 2.2%
    * - term table
-     - 2,439
+     - 2,467
      - 0.3%
-     - 0.5%
+     - 0.7%
    * - control, configuration and crossing
-     - 3,884
-     - 3.2%
-     - 1.4%
+     - 4,054
+     - 2.2%
+     - 2.0%
    * - no register cone (clock tree, port buffers, spares)
-     - 4,108
-     - 15.5%
-     - 0.2%
+     - 3,978
+     - 16.6%
+     - 0.5%
 
-Of the 62,029 routed cells, 11.2% are LVT and 3.46% SLVT, against the limit of 25% SLVT. The range terms behind
-the crossbar are the critical cone, as the timing classes show. The figures are from the layout of
-``runs/closure_1_4.rst``.
+Of the 61,744 routed cells, 13.6% are LVT and 4.47% SLVT, against the limit of 25% SLVT. The range terms behind
+the crossbar are the critical cone, as the timing classes show. The figures are from the layout of release 1.4.
 
 The clock tree spends skew between the two stages around the crossbar: its value registers are clocked later than
 the mean, which gives time to the level reader's paths into the crossbar and takes it from the crossbar's paths into
-the range terms. At 833 ps the sign-off command reads +40.3 ps on the crossbar's paths into the range terms, +65.6 ps
-on the reader's paths into the crossbar and +94.0 ps on the reader's context into the lanes' bitmap address, all
-above the worst port path (+36.6 ps), so the tree is left to place that skew itself. A trial of the tree builder's
+the range terms. On the layout of ``b051e72`` at 833 ps the sign-off command read +40.3 ps on the crossbar's paths
+into the range terms, +65.6 ps on the reader's paths into the crossbar and +94.0 ps on the reader's context into
+the lanes' bitmap address, all above the worst port path (+36.6 ps), so the tree is left to place that skew itself.
+On the layout of release 1.4 the crossbar's paths into the range terms are the worst at 833 ps (+37.2 ps), beside
+the port path from ``res_ready`` (+47.3 ps). A trial of the tree builder's
 own useful skew moved no arrival. Port registers take no useful skew and stay within the port-skew window of the
 sign-off clocks check.
 
