@@ -65,7 +65,7 @@ Changes from release 1.3
      - ``94cb479``
    * - bench
      - short pages behind a stalled ``res_ready``, in the ``backpressure`` run
-     - ``795a9f1``
+     - ``8ec5f7c``
    * - build
      - ``make signoff`` runs both configurations on one layout and the clock-dependent own checks at both grades;
        CI in three lanes

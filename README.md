@@ -44,7 +44,7 @@ stalled `res_ready` a one-beat page could start a ninth page in eight descriptor
 beats then came out with another page's count, `res_last` and column. The term now needs `pages_needed < 8`. The
 write-slot debt took back, about ten cycles after a page, the slots that the page left unused, by which time the debt
 they were charged to had run down, which could overrun the packer's four word buffers; the refund is removed. The
-stalled-pages test of the bench (in the `backpressure` run, `795a9f1`) fails on the old page term at the drain's
+stalled-pages test of the bench (in the `backpressure` run, `8ec5f7c`) fails on the old page term at the drain's
 descriptor assertion, and `make result-credit-proof` gives a counterexample at the packer's buffer assertion on the
 old debt. Release 1.3 has both faults. The mends remove 30 flops (the packer's page counts and refund);
 synthesis at 833 ps gives 7,301.6 um2 and 52,460 cells, and the outline becomes 831 groups by 511 rows, 212.768 um
