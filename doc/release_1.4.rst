@@ -217,7 +217,8 @@ Open
 
 - Mutant 28 survives the sign-off bench, and the README gives the reason that no stimulus at the ports reaches it at
   the specified clocks at either grade; ``make sim-crossing`` and ``make sim-crossing-grade`` catch it.
-- The worst setup path at both grades is ``res_ready`` into the drain's slot count through ``take``.
+- The port-input class at both grades is led by ``res_ready`` into the drain's slot count through ``take``, which is
+  the worst setup path at 1.0 GHz.
 - No bench test reaches the packer overrun of the old refund; the proof shows it. The FIFO space term rests on its
   argument, as its proof gave no answer.
 - The stalled-pages test shares the ``backpressure`` run, since the sign-off bench takes twelve runs at most.

@@ -209,8 +209,6 @@ the figures that moved; [runs/closure_1_3.rst](runs/closure_1_3.rst) the layout 
   `make inside-checks` sees each set reach `ERRORS[5]` 2 to 4 edges before the push, on the 7 saturated results of
   the run only, and the reducer proof asks for the flag in the cycle the result leaves the carry stage, which is
   stricter than the specification's bound.
-- The bench model follows the RTL in setting the flag on a beat that only closes a row standing at `0xFFFE`, which
-  the interface text does not spell out; no bench check depends on it.
 - The wake step of the root gate is estimated only to first order (`make wake-droop`): the rail capacitance with
   the decaps carries it for about 0.18 ns at 1.0 GHz and 0.15 ns at 1.2 GHz before the droop reaches 10% of the
   supply, so the chip's grid and package must respond within that time. No dynamic drop was computed.
