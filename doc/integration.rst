@@ -39,7 +39,7 @@ summary of each rail, the scan chain table and the spare-cell report beside the 
 
 A chip that runs the core clock at 1.0 GHz uses ``func_1g0.sdc`` and one that runs it at 1.2 GHz uses
 ``func_1g2.sdc``. Both describe the same layout, and the timing views serve both, since the Liberty arcs do not
-depend on the period. Only the ``minimum_period`` of ``clk`` (801 ps at SS) moves with the grade at which the views
+depend on the period. Only the ``minimum_period`` of ``clk`` (804 ps at SS) moves with the grade at which the views
 are written, and by well under a picosecond.
 
 Abstract and placement
@@ -68,9 +68,9 @@ nets. A chip grid that meets one copy therefore meets all sixteen in either orie
 holds the abstract to this. The chip grid must drop onto every strap. The block's static drop was
 signed off at 2% of the 0.7 V supply on each rail, measured from those pins, with 5 mW for each ``fakeram_256x64``
 and 1 mW for each ``fakeram_32x46``. The measured drop is given in the README's table. The drop of the chip's own
-grid down to the straps adds to it, and the chip's budget must leave room for both. The fill holds 36,414 decap
-cells, 82.6 pF between the rails at TT. The specification's power grid section estimates the droop of the wake step,
-which the chip's grid and package must carry within about 0.2 ns.
+grid down to the straps adds to it, and the chip's budget must leave room for both. The fill holds 35,969 decap
+cells, 82.8 pF between the rails at TT. The specification's power grid section estimates the droop of the wake step,
+which the chip's grid and package must carry within about 0.18 ns at 1.0 GHz and 0.15 ns at 1.2 GHz.
 
 Clocks
 ------
@@ -88,16 +88,17 @@ from the clock port to the register clock pins:
      - TT
      - FF
    * - ``clk``, ``func`` and ``shift``
-     - 257 ps
-     - 189 ps
-     - 151 ps
+     - 273 ps
+     - 202 ps
+     - 162 ps
    * - ``hclk``
-     - 103 ps
-     - 75 ps
-     - 59 ps
+     - 106 ps
+     - 77 ps
+     - 61 ps
 
-These are the mean arrivals that the hand-off SDC of each corner states in its first line, from the session build
-of release 1.3 on ``f9da809``; the README gives the release run's. In ``shift`` they are the same as in ``func``, because every register is clocked in both (see Port timing).
+These are the mean arrivals that the hand-off SDC of each corner states in its first line, from the release run of
+release 1.4 on ``883c003``, and the sign-off command reads the same. In ``shift`` they are the same as in ``func``,
+because every register is clocked in both (see Port timing).
 
 Resets
 ------
@@ -111,7 +112,7 @@ Scan
 ----
 
 In scan shift ``test_mode`` and ``scan_en`` are 1 and both clock ports carry the 100 MHz scan clock. The block has
-sixteen chains: fifteen of 686 or 687 flops on ``clk`` (the 24 spare flops included) and one of 99 flops on
+sixteen chains: fifteen of 684 or 685 flops on ``clk`` (the 24 spare flops included) and one of 99 flops on
 ``hclk``. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The data inverts at each flop, so a chain of odd length
 shifts out the complement of what was shifted in and a chain of even length shifts it out unchanged.
 ``tulle_npe_scan_chains.rpt`` gives the length and the first and last register of each chain. The reset
@@ -128,16 +129,15 @@ insertion of the register nearest the mean, late for setup and early for hold. `
 and ``shift.sdc`` are exact for setup at SS and hold at FF; a scenario at another corner uses the SDC of that corner.
 
 The Liberty views are written without the outside driver, so the chip's own cells drive the block's inputs, clock
-ports included, and the chip applies its 5% derate to the block's arcs as to any other cell. The functional views
-In the release 1.1 run ``make check-views-timing`` read the port slack of the functional and the shift views within
-0.8 ps of the flat block, setup at SS and hold at FF. In ``shift`` the root gate's test pin is held at 1, and
-OpenSTA then passes no rising edge through the gate, so a chip that times the netlist flat in ``shift`` with that
-timer leaves every register behind the gate untimed. The view step and the check set that pin to unknown ahead of
-the constraints, which clocks those registers as the sign-off command does, and a chip timing the netlist flat must
-do the same. Ports that are only bounded
-in length (``rst_n``, and ``scan_out`` in ``func``) keep that bound in the SDC, but the views time them as ordinary
-paths. A chip that times the block flat reads its hold 4 to 6 ps worse than the block alone, so hold is repaired
-16 ps beyond the uncertainty.
+ports included, and the chip applies its 5% derate to the block's arcs as to any other cell. In the release run of
+release 1.4 ``make check-views-timing`` read the port slack of the functional and the shift views within 0.81 ps of
+the flat block, setup at SS and hold at FF. In ``shift`` the root gate's test pin is held at 1, and OpenSTA then
+passes no rising edge through the gate, so a chip that times the netlist flat in ``shift`` with that timer leaves
+every register behind the gate untimed. The view step and the check set that pin to unknown ahead of the constraints,
+which clocks those registers as the sign-off command does, and a chip timing the netlist flat must do the same. Ports
+that are only bounded in length (``rst_n``, and ``scan_out`` in ``func``) keep that bound in the SDC, but the views
+time them as ordinary paths. A chip that times the block flat reads its hold 4 to 6 ps worse than the block alone, so
+hold is repaired 16 ps beyond the uncertainty.
 
 Spare cells
 -----------
@@ -153,10 +153,11 @@ buffer of each spare flop.
 
 Release 1.2 (``5d3cb5b``) made the ``COUNT_LIMIT`` flag and the ``ID`` revision with 19 gates and 3 flops of groups
 5, 6, 13 and 14, as its change file ``eco/count_limit.tsv`` gives them, and changed only M1 to M6 and V1 to V5 of
-release 1.1's layout. Release 1.3 has the flag in its RTL and leaves all 24 groups free. Software tells the releases
-apart by the low byte of ``ID``: 1 in releases 1.0 and 1.1, and 2 in releases 1.2 and 1.3, which hold ``COUNT_LIMIT``
-in ``ERRORS[5]``. ``make change`` makes a later metal-only change from a change file (``CHANGE_FILE``), after
-``make change-base`` has found the routed block equal to the released one (``flow/released.sha256``).
+release 1.1's layout. Releases 1.3 and 1.4 have the flag in their RTL and leave all 24 groups free. Software tells
+the releases with ``COUNT_LIMIT`` in ``ERRORS[5]`` by the low byte of ``ID``: 1 in releases 1.0 and 1.1, and 2 in
+releases 1.2 to 1.4, so releases 1.3 and 1.4 read the same. ``make change`` makes a later metal-only change from a
+change file (``CHANGE_FILE``), after ``make change-base`` has found the routed block equal to the released one
+(``flow/released.sha256``).
 
 Release 1.4 outline
 -------------------

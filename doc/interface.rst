@@ -321,7 +321,7 @@ the core clock domain and back, so it takes several wait states; their number is
      - ``ID``
      - RO
      - ``0x4E504502``
-     - [7:0] revision: 2 in release 1.2, which has ``COUNT_LIMIT``, and 1 in releases 1.0 and 1.1
+     - [7:0] revision: 2 from release 1.2 on, which has ``COUNT_LIMIT``, and 1 in releases 1.0 and 1.1
    * - ``0x004``
      - ``CAPABILITY``
      - RO

@@ -389,19 +389,21 @@ threshold flavour of the neighbouring cells), and the gaps of one and two sites 
 up the supply when the root gate wakes the whole core within three cycles. The kit has no Liberty view of them, so
 their leakage is not in the timing or power reports and is added from SPICE figures of the kit's cell netlists.
 
-When the root gate opens after idle, the whole core clock starts within three cycles, and the standard cells draw up
-to 47.5 mA (33.5 mW at 0.70 V in the workload at TT, less the 0.23 mW idle figure). The clock tree and registers
-alone draw 30.2 mA while the pipeline is still empty. Until the chip's supply network responds, the charge comes from
-the capacitance between the rails: 82.6 pF of decaps, about 41 pF in the cells and about 2 pF between the supply
-straps. A first-order estimate (``make wake-droop``) gives a droop of 10% of the supply after 185 ps at full load
-with the decaps and after 63 ps without them, so the decaps triple the time the chip's grid has to respond. The rail
-capacitance alone cannot carry the step for a whole cycle (378 mV at full load with the decaps), so the chip's grid
-and package must respond within about 0.2 ns, or the chip must keep the sixteen instances from waking in the same
-cycle. The block's own grid adds about 4 mV of resistive drop (80 mOhm for VDD and VSS together, from the static
-drop), and with the rail capacitance it responds in about 10 ps. The SRAMs start drawing with the first accesses and
-are not in the step. These figures are estimates: the cell capacitance is half the extracted wire capacitance and
-leaves out pin and diffusion capacitance, and the grid capacitance assumes a relative permittivity of 3.0 and a
-metal thickness of twice the minimum width, which the kit does not give.
+When the root gate opens after idle, the whole core clock starts within three cycles, and at 1.0 GHz the standard
+cells draw up to 48.6 mA (34.3 mW at 0.70 V in the workload at TT, less the 0.29 mW idle figure). The clock tree and
+registers alone draw 28.9 mA while the pipeline is still empty. Until the chip's supply network responds, the charge
+comes from the capacitance between the rails: 82.8 pF of decaps, about 43 pF in the cells and about 2 pF between the
+supply straps. A first-order estimate (``make wake-droop``) gives a droop of 10% of the supply after 184 ps at full
+load with the decaps and after 64 ps without them, so the decaps nearly triple the time the chip's grid has to
+respond. At 1.2 GHz the step is 58.1 mA and the droop reaches 10% after 154 ps. The rail capacitance alone cannot
+carry the step for a whole cycle (381 mV at full load with the decaps at 1.0 GHz), so the chip's grid and package
+must respond within about 0.18 ns at 1.0 GHz and 0.15 ns at 1.2 GHz, or the chip must keep the sixteen instances from
+waking in the same cycle. The block's own grid adds about 4 mV of resistive drop (78 mOhm for VDD and VSS together,
+from the static drop), and with the rail capacitance it responds in about 10 ps. The SRAMs start drawing with the
+first accesses and are not in the step. These figures are estimates: the cell capacitance is half the extracted wire
+capacitance and leaves out pin and diffusion capacitance, and the grid capacitance assumes a relative permittivity of
+3.0 and a metal thickness of twice the minimum width, which the kit does not give. They are from the release run of
+release 1.4 on ``883c003``.
 
 Spare cells
 -----------
@@ -481,8 +483,10 @@ area. Synthesis is given the RVT, LVT and SLVT cells of every function with a sm
 faster flavour only on a path that misses the period without one, and synthesis fails when SLVT passes 25% of the
 cells. Placement and routing repair swap the flavour of a cell only on a path that fails setup, and hold repair adds
 delay cells, almost all of them RVT, so short paths keep RVT and hold at FF does not grow with the faster cells. The
-flops are RVT scan flops but for about 240 that repair made LVT, and the clock tree is built of LVT buffers. ``make vt-cones`` counts the flavours of the routed block by the
-cone of the registers that each cell feeds, a cell that feeds several cones counting in the first of the table:
+flops are RVT scan flops but for those that repair swapped (255 LVT and 51 SLVT of the 10,371 in the layout of
+release 1.4), and the clock tree is built of LVT buffers. ``make vt-cones`` counts the flavours of the routed block
+by the cone of the registers that each cell feeds, a cell that feeds several cones counting in the first of the
+table:
 
 .. list-table::
    :header-rows: 1

@@ -198,6 +198,8 @@ the figures that moved; [runs/closure_1_3.rst](runs/closure_1_3.rst) the layout 
   about four core periods plus a third of the pulse width (below about 300 MHz at the 1.2 GHz grade, 250 MHz at
   1.0 GHz), or a stopped `hclk`, could place a toggle in the window; that is outside the specified clocks and was not
   run.
+- The revision in `ID` reads 2 in releases 1.2 to 1.4, so software cannot tell release 1.4's mended credit from
+  release 1.3 by a register.
 - The stalled-pages test runs after the backpressure test inside the `backpressure` run, not as a run of its own,
   because the sign-off bench takes twelve runs at most.
 - No bench test reaches the packer buffer overrun of the old write-slot refund; only the proof of
