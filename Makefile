@@ -7,6 +7,7 @@ include tb/tests.mk
 include tests/crossing.mk
 include tests/rtl_change.mk
 include tests/result_credit.mk
+include tests/result_source.mk
 include flow/change.mk
 
 .PHONY: vt-cones all synth floorplan global_place place timing check check-fails picture runs-pictures clean-flow bench sim-x sim-x-fails equiv scan-sim ci tools-present
