@@ -63,22 +63,24 @@ Supplies
 
 VDD and VSS are the block's M8 and M9 straps (1.6 um wide). The horizontal M8 straps come in VDD and VSS pairs every
 7.2 um. The 55 vertical M9 straps alternate between VSS and VDD every 3.712 um, centred on the block's vertical
-centre line with a VSS strap at each end (the first at 6.160 um from the block origin), so a mirrored copy has the same straps at the same places on the same
-nets. A chip grid that meets one copy therefore meets all sixteen in either orientation, and ``make check-abstract``
-holds the abstract to this. The chip grid must drop onto every strap. The block's static drop was
-signed off at 2% of the 0.7 V supply on each rail, measured from those pins, with 5 mW for each ``fakeram_256x64``
-and 1 mW for each ``fakeram_32x46``. The measured drop is given in the README's table. The drop of the chip's own
-grid down to the straps adds to it, and the chip's budget must leave room for both. The fill holds 35,969 decap
-cells, 82.8 pF between the rails at TT. The specification's power grid section estimates the droop of the wake step,
-which the chip's grid and package must carry within about 0.18 ns at 1.0 GHz and 0.15 ns at 1.2 GHz.
+centre line with a VSS strap at each end (the first at 6.160 um from the block origin), so a mirrored copy has the
+same straps at the same places on the same nets. A chip grid that meets one copy therefore meets all sixteen in
+either orientation, and ``make check-abstract`` holds the abstract to this. The chip grid must drop onto every strap.
+The block's static drop was signed off at 2% of the 0.7 V supply on each rail, measured from those pins, with 5 mW
+added to the Liberty power of each ``fakeram_256x64`` and 1 mW to each ``fakeram_32x46`` at 1.0 GHz, and 6 mW and 1.2 mW
+at 1.2 GHz. The macros then draw 136.7 mW and 163.5 mW in the workload of the release run. The measured drop is
+given in the README's table. The drop of the chip's own grid down to the straps adds to it, and the chip's budget
+must leave room for both. The fill holds 35,969 decap cells, 82.8 pF between the rails at TT. The specification's
+power grid section estimates the droop of the wake step, which the chip's grid and package must carry within about
+0.18 ns at 1.0 GHz and 0.15 ns at 1.2 GHz.
 
 Clocks
 ------
 
-``clk`` (1.0 GHz) and ``hclk`` (400 MHz) are asynchronous to each other and enter on M6, ``clk`` at the middle of the
-west edge and ``hclk`` at the middle of the east edge. The chip's clock trunk to each port must also stay on M5 and
-above. The Liberty views hold the insertion delay inside their arcs. The chip's tree balances to the mean insertion
-from the clock port to the register clock pins:
+``clk`` (1.0 GHz, or 1.2 GHz in the faster grade) and ``hclk`` (400 MHz) are asynchronous to each other and enter on
+M6, ``clk`` at the middle of the west edge and ``hclk`` at the middle of the east edge. The chip's clock trunk to
+each port must also stay on M5 and above. The Liberty views hold the insertion delay inside their arcs. The chip's
+tree balances to the mean insertion from the clock port to the register clock pins:
 
 .. list-table::
    :header-rows: 1
@@ -152,12 +154,12 @@ as it is. ``tulle_npe_spares.rpt`` lists each spare with its group, cell, locati
 buffer of each spare flop.
 
 Release 1.2 (``5d3cb5b``) made the ``COUNT_LIMIT`` flag and the ``ID`` revision with 19 gates and 3 flops of groups
-5, 6, 13 and 14, as its change file ``eco/count_limit.tsv`` gives them, and changed only M1 to M6 and V1 to V5 of
-release 1.1's layout. Releases 1.3 and 1.4 have the flag in their RTL and leave all 24 groups free. Software tells
-the releases with ``COUNT_LIMIT`` in ``ERRORS[5]`` by the low byte of ``ID``: 1 in releases 1.0 and 1.1, and 2 in
-releases 1.2 to 1.4, so releases 1.3 and 1.4 read the same. ``make change`` makes a later metal-only change from a
-change file (``CHANGE_FILE``), after ``make change-base`` has found the routed block equal to the released one
-(``flow/released.sha256``).
+5, 6, 13 and 14, as its change file ``eco/count_limit.tsv`` at ``5d3cb5b`` gives them, and changed only M1 to M6 and
+V1 to V5 of release 1.1's layout. Releases 1.3 and 1.4 have the flag in their RTL and leave all 24 groups free.
+Software tells the releases with ``COUNT_LIMIT`` in ``ERRORS[5]`` by the low byte of ``ID``: 1 in releases 1.0 and
+1.1, and 2 in releases 1.2 to 1.4, so releases 1.3 and 1.4 read the same. ``make change`` makes a later metal-only
+change from a change file (``CHANGE_FILE``), after ``make change-base`` has found the routed block equal to the
+released one (``flow/released.sha256``).
 
 Release 1.4 outline
 -------------------
@@ -192,5 +194,5 @@ Power
 -----
 
 Full-load power and the idle standard-cell power are given in the README's table, from the sustained workload of the
-bench on the routed netlist with extracted parasitics. The SRAM power rests on the figures above, and the decap
+bench on the routed netlist with extracted parasitics. The SRAM power rests on the allowances above, and the decap
 leakage, which the kit's Liberty does not model, is 0.3 uW at TT from SPICE.

@@ -23,7 +23,7 @@ taken.
    * - ``clk``
      - in
      - 1
-     - core clock, 1.0 GHz
+     - core clock, 1.0 GHz, or 1.2 GHz in the faster grade
    * - ``rst_n``
      - in
      - 1

@@ -152,12 +152,13 @@ command's endpoint slacks, class by class, at each grade. Hold does not depend o
      - 516.7, 528.2, +11.5
      - 11.2, 10.6, -0.6
 
-The flow reads every setup class tighter than sign-off but the SRAM outputs, where the worst endpoint differs
-between the two timers and sign-off reads 11.5 ps less; the class keeps over 135 ps at 1.2 GHz. For hold the flow
-errs the other way by at most 1.3 ps, which the ECO stage's hold margin of 8 ps covers. At 1.2 GHz the worst path is
-a crossbar value into a range term (+37.2 ps) and the port-input class is led by ``res_ready`` into the drain's slot
-count (+47.3 ps); at 1.0 GHz that port path is the worst (+147.5 ps). Sign-off at both grades: hold +10.6 ps at FF
-(a scan input), removal +22.5 ps, shift setup +471.5 ps.
+The flow reads every setup class tighter than sign-off but the SRAM outputs, where the worst endpoint differs between
+the two timers and sign-off reads 11.5 ps less; the class keeps over 135 ps at 1.2 GHz. For hold the flow errs the
+other way by at most 1.3 ps, which the ECO stage's hold margin of 8 ps covers. At 1.2 GHz the worst path runs from
+the issued beat's page bit, which selects the term set, into a range term (+37.2 ps), ahead of a crossbar value into
+a range term (+37.6 ps), and the port-input class is led by ``res_ready`` into the drain's slot count (+47.3 ps); at
+1.0 GHz that port path is the worst (+147.5 ps). Sign-off at both grades: hold +10.6 ps at FF (a scan input), removal
++22.5 ps, shift setup +471.5 ps.
 
 Figures that moved
 ------------------

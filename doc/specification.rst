@@ -68,14 +68,17 @@ sixteen values. The window is read in the issue cycle, and a value beat moves in
 after that cycle's consumption. The spare register lets ``val_ready`` be a flop and still take a beat every cycle
 whatever the number of non-null slots in each level beat.
 
-Two port inputs arrive late in the cycle and reach many registers, so neither one enters a wide enable or an adder.
-The input and spare registers load ``val_data`` at every edge at which ``val_ready`` is high, whether or not a beat
-is offered. Their contents are read only while their valid bits are set, and ``val_ready`` is high only while the
-spare is empty, so only the two valid bits and ``val_ready`` itself depend on ``val_valid``. In the result path every
-register that ``res_ready`` reaches (the output beat, the drain's slot state, the FIFO space count and ``credit``)
-has its next state formed from registers for both values of ``res_ready``, which then selects one of the two ahead of
-the register. Both changes keep every port's cycle behaviour of release 1.3, and ``make rtl-change-proof`` shows the
-changed modules equal to release 1.3's, with the credit terms below in both, at their ports in every cycle.
+Two port inputs arrive late in the cycle and reach many registers, so both are kept ahead of as little logic as
+possible. The input and spare registers load ``val_data`` at every edge at which ``val_ready`` is high, whether or
+not a beat is offered. Their contents are read only while their valid bits are set, and ``val_ready`` is high only
+while the spare is empty, so only the two valid bits and ``val_ready`` itself depend on ``val_valid``. In the result
+path every register that ``res_ready`` reaches (the output beat, the drain's slot state, the FIFO space count and
+``credit``) has its next state formed from registers for both values of ``res_ready``, which then selects one of the
+two. Two of them keep logic behind the selection: the drain's slot count adds the selected pop and take, and the
+output beat's 128 data bits load under the selected take. The worst port-input path therefore runs from ``res_ready``
+through the take into the slot count. Both changes keep every port's cycle behaviour of release 1.3, and ``make
+rtl-change-proof`` shows the changed modules equal to release 1.3's, with the credit terms below in both, at their ports
+in every cycle.
 
 The result path's ``credit`` is formed from the beats issued up to the cycle before, so each of its terms keeps room
 for two beats that it has not counted, the one issued in the cycle in which it is formed and the one it lets issue.
@@ -453,11 +456,12 @@ outputs without an entry in its structure check. Its equivalence, RTL, structure
 endpoint checks all passed with the spares in the netlist, and so did the project's own equivalence run of the placed
 netlist.
 
-The count-limit change of release 1.2 is made in these cells (``eco/count_limit.tsv``, with its record in
-``eco/count_limit.rst``). Each source net was found by function in the routed netlist and proved against its RTL
-signal, and only nets without M7 wire gain a pin, since every changed net is routed again on M2 to M6. The
-``eco_spares`` stage holds every other net as a special net while the router connects the changed ones, so that
-cells, fill, the clock tree and every shape from V6 up stay as in release 1.1.
+The count-limit change of release 1.2 was made in these cells (``eco/count_limit.tsv``, with its record in
+``eco/count_limit.rst``, both at ``5d3cb5b``). Releases 1.3 and 1.4 have the flag in their RTL and leave every spare
+free. Each source net was found by function in the routed netlist and proved against its RTL signal, and only nets
+without M7 wire gain a pin, since every changed net is routed again on M2 to M6. The ``eco_spares`` stage holds every
+other net as a special net while the router connects the changed ones, so that cells, fill, the clock tree and every
+shape from V6 up stay as in release 1.1.
 
 Scan
 ----
@@ -539,15 +543,16 @@ table:
 Of the 61,744 routed cells, 13.6% are LVT and 4.47% SLVT, against the limit of 25% SLVT. The range terms behind
 the crossbar are the critical cone, as the timing classes show. The figures are from the layout of release 1.4.
 
-The clock tree spends skew between the two stages around the crossbar: its value registers are clocked later than
-the mean, which gives time to the level reader's paths into the crossbar and takes it from the crossbar's paths into
-the range terms. On the layout of ``b051e72`` at 833 ps the sign-off command read +40.3 ps on the crossbar's paths
-into the range terms, +65.6 ps on the reader's paths into the crossbar and +94.0 ps on the reader's context into
-the lanes' bitmap address, all above the worst port path (+36.6 ps), so the tree is left to place that skew itself.
-On the layout of release 1.4 the crossbar's paths into the range terms are the worst at 833 ps (+37.2 ps), beside
-the port path from ``res_ready`` (+47.3 ps). A trial of the tree builder's
-own useful skew moved no arrival. Port registers take no useful skew and stay within the port-skew window of the
-sign-off clocks check.
+The clock tree spends skew between the two stages around the crossbar: its value registers are clocked later than the
+mean, which gives time to the level reader's paths into the crossbar and takes it from the crossbar's paths into the
+range terms. On the layout of ``b051e72`` at 833 ps the sign-off command read +40.3 ps on the crossbar's paths into
+the range terms, +65.6 ps on the reader's paths into the crossbar and +94.0 ps on the reader's context into the
+lanes' bitmap address, all above the worst port path (+36.6 ps), so the tree is left to place that skew itself. A
+trial of the tree builder's own useful skew moved no arrival. On the layout of release 1.4 the worst
+path at 833 ps runs from the issued beat's page bit, which selects the term set of every lane, into a range term
+(+37.2 ps), and the crossbar's paths into the range terms follow at +37.6 ps. Both are below the port path from
+``res_ready`` (+47.3 ps), and the tree was again left to place its skew. Port registers take no useful skew and stay
+within the port-skew window of the sign-off clocks check.
 
 Budgets
 -------
@@ -559,7 +564,7 @@ Budgets
      - derivation
    * - register to register
      - 1,000 ps less 30 ps of setup uncertainty, 5% late derate and about 60 ps of flop overhead leaves about 850 ps
-       of logic and wire at SS; at 833 ps about 680 ps
+       of logic and wire at SS; at 833 ps about 700 ps
    * - page-decoder inputs
      - 1,000 ps less the 400 ps input delay leaves 600 ps from the port to the first register, which stands at the
        west edge; at 833 ps the delay is 333 ps and 500 ps remain, 100 ps less where internal paths lose 167 ps
@@ -576,11 +581,13 @@ Budgets
        so every SRAM input needs hold buffers in its channel
    * - root gate enable
      - from the wake flop at the mean insertion M to the gate at the root, about 950 ps less M and the flop and wire
-       delay
+       delay, and about 783 ps less the same at 833 ps
    * - throughput
      - 4,096 levels at eight a cycle is 512 cycles, plus at most eight at a page switch
    * - macro power
-     - 16 x 5 mW + 3 x 1 mW = 83 mW at full rate at 1.0 GHz, and 16 x 6 mW + 3 x 1.2 mW = 99.6 mW at 1.2 GHz
+     - 16 x 5 mW + 3 x 1 mW = 83 mW at 1.0 GHz, and 16 x 6 mW + 3 x 1.2 mW = 99.6 mW at 1.2 GHz, which the
+       sign-off command adds to the macros' Liberty power (136.7 mW and 163.5 mW in all in the workload of the
+       release run of release 1.4)
    * - area
      - the die-area limit of 30,406 um2 allows 833 groups by 512 rows, which hold about 8,176 um2 of scan-inserted
        cells with spares at 52%; the netlist has 8,099.3 um2

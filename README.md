@@ -59,7 +59,7 @@ SRAM views and is an estimate.
 
 | target | limit | 1.0 GHz (`tulle_npe`) | 1.2 GHz (`tulle_npe_1g2`) | run |
 |---|---|---|---|---|
-| core clock, setup at SS, func mode | WNS >= 0 at 1.0 and 0.833 ns | +147.5 ps (`res_ready` into the drain's slot count) | +37.2 ps (crossbar value into a range term) | release run, `883c003` |
+| core clock, setup at SS, func mode | WNS >= 0 at 1.0 and 0.833 ns | +147.5 ps (`res_ready` into the drain's slot count) | +37.2 ps (the issued beat's term-set select into a range term) | release run, `883c003` |
 | hold at FF, both modes | WNS >= 0 | +10.6 ps (removal +22.5 ps) | +10.6 ps (removal +22.5 ps) | release run, `883c003` |
 | shift mode, setup at SS | WNS >= 0 | +471.5 ps | +471.5 ps | release run, `883c003` |
 | `clk` insertion at SS | under 350 ps | 273 ps mean at the port registers, all within 12.8 ps of it | same layout | sign-off clocks, release run, `883c003` |
@@ -127,6 +127,7 @@ layout runs.
   for its `func` mode, and the page-decoder and result budgets as 40% in and 45% out of it. Every `set_max_delay`
   in both modes is 833 ps. The two configurations share `signoff/block.toml`, and the grade's has a design file of
   its own (`design_1g2.json`) with `clk` at 0.833 ns, so the locked bench runs at 1.2 GHz there (cases Y1 and Y6).
+  The sign-off command reports that its runs apply 0.834 ns.
 - Before any layout work the locked bench ran its twelve runs at 0.833 ns on release 1.3's RTL and passed every
   one, with 514 cycles a page, so no design fault showed at the new clock ratio.
 - `make sim-crossing-grade` sweeps the phase of `hclk` against a 0.833 ns `clk` and pulses either reset against
@@ -225,8 +226,8 @@ the figures that moved; [runs/closure_1_3.rst](runs/closure_1_3.rst) the layout 
   on them; a chip router was not seen to use them unprompted.
 - Global routing leaves 7 gcell edges one track over capacity, which detailed routing clears with no violation.
 - The port-input class is led by `res_ready` into the drain's slot count through `take`, which the change of
-  `b051e72` did not split: +47.3 ps at 1.2 GHz, where the worst path is a crossbar value into a range term
-  (+37.2 ps), and +147.5 ps at 1.0 GHz, where it is the worst path. `(* keep *)` on the drain's two pop nets holds the
+  `b051e72` did not split: +47.3 ps at 1.2 GHz, where the worst path runs from the issued beat's term-set
+  select into a range term (+37.2 ps), and +147.5 ps at 1.0 GHz, where it is the worst path. `(* keep *)` on the drain's two pop nets holds the
   structure against synthesis; a change of synthesis settings should be followed by a look at the port class.
 - The value window's beat registers now follow `val_data` whenever `val_ready` is high. A page decoder that toggles
   `val_data` while `val_valid` is low raises dynamic and idle power; the bench holds the data between beats, so its
