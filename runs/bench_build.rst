@@ -11,7 +11,7 @@ Cause
 
 The bench dispatches its tests from one ``initial`` block. The simulator inlines every task that a test calls, so
 that block became one coroutine of 126,054 lines in a 9.5 MB C++ file, which the compiler cannot split and takes
-about 20 minutes to optimize. The next largest function had 599 lines.
+about 20 minutes to optimize. The next largest function had 2,098 lines.
 
 Trial
 -----
