@@ -149,7 +149,7 @@ descriptors. With assertions off, the model comparison saw a page's last beat wi
 0 where it had five results left. The page term was changed to ``pages_needed < 8``. A proof of the write-slot debt
 against the packer's buffers (``make result-credit-proof``, with rows arriving eight cycles after issue, as the
 lanes and the reducer deliver them, which a scratch proof of the level path, lanes and reducer outside the
-repository confirmed) then gave a counterexample in 28 cycles that did not depend on the lag. A page's unused slots
+repository confirmed, since brought in as ``make result-source-proof`` in ``9dbf386``) then gave a counterexample in 28 cycles that did not depend on the lag. A page's unused slots
 came back from the packer about ten cycles after the page, after its charge had drained, and cancelled the charge
 of five one-beat pages that followed, so a fifth word buffer was needed. The refund was removed (``94cb479``); the buffer proof then passed by
 PDR in 338 s and the page proof by induction, and the cover run reached a debt of three, four buffers and eight

@@ -141,6 +141,9 @@ layout runs.
 - The result path's credit keeps room for the two beats it has not counted in each of its terms, and unused write
   slots are no longer returned (RTL freeze section). `make result-credit-proof` proves the packer's buffers and the
   page descriptors safe under the credit, and `result-credit-proof-fails` sees both proofs fail on spoiled copies.
+  `make result-source-proof` proves the source that the credit proof assumes: the value aligner issues only in the
+  cycle after the credit, and the lanes and the reducer deliver one row beat, with its last flag, eight cycles after
+  each issue. `result-source-proof-fails` sees each of its four assertions fail on a spoiled RTL copy.
   The FIFO space term is unchanged; its argument is in the specification, and its proof did not finish.
 - The credit mend was laid out by a new run of the flow from synthesis, not by an ECO. The metal-only scripts of
   `flow/change.mk` stay in the tree, outside the build and CI; `flow/released.sha256` now holds the hashes of
@@ -283,11 +286,11 @@ reports, and `change-trial-fails`. Each of these takes a `-1g0` or `-1g2` suffix
 `SIGNOFF_FLAGS=--release` applies the release bars. Every layout stage runs at eight threads, the default, so a
 rebuild gives the same database. After a release run, `make released-hashes` writes the hashes of its DEF and GDS
 to `flow/released.sha256`. `make formal`, `make inside-checks`, `make sim-crossing`, `make sim-crossing-grade`,
-`make rtl-change-proof`, `make rtl-change-proof-mutant`, `make result-credit-proof`, `make reducer-unit`, `make aligner-unit`, `make vt-cones` and `make bench
+`make rtl-change-proof`, `make rtl-change-proof-mutant`, `make result-credit-proof`, `make result-source-proof`, `make reducer-unit`, `make aligner-unit`, `make vt-cones` and `make bench
 BENCH_PERIOD_NS=0.833` run outside CI. The targets `check-fails`, `check-rules-fails`, `check-utilization-fails`,
 `check-slvt-fails`, `idle-power-fails`, `sim-x-fails`, `check-abstract-fails`, `spare-report-fails`,
 `formal-fails`, `inside-checks-fails`, `reducer-unit-fails`, `sim-crossing-fails`, `sim-crossing-grade-fails`,
-`rtl-change-proof-fails`, `result-credit-proof-fails`, `change-trial-fails` and `make scan-sim SCAN_SPOIL=1` run a check on a spoiled copy or a
+`rtl-change-proof-fails`, `result-credit-proof-fails`, `result-source-proof-fails`, `change-trial-fails` and `make scan-sim SCAN_SPOIL=1` run a check on a spoiled copy or a
 bad input, where it must fail. `timing-correlation` and `wake-droop` were shown by hand to fail on a missing or
 cut-short input and on a report of the other grade's period, and `check-views-sdc` failed on the stale shift SDC of
 the record run in [runs/closure_1_1.rst](runs/closure_1_1.rst) and on the release 1.3 layout before `f9da809`
