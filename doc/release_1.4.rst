@@ -92,8 +92,10 @@ unchanged, since its margin of 24 results leaves two words for the two beats (sp
 
 The bench's stalled-pages test fires the drain's descriptor assertion on the old page term and passes on the mended
 one at both periods. ``make result-credit-proof`` proves the packer's buffers (PDR) and the page descriptors
-(induction) safe under the credit, and gave a counterexample at the packer's assertion in 28 cycles on the old debt;
-``result-credit-proof-fails`` sees both proofs fail on spoiled copies. The space term's proof did not finish.
+(induction) safe under the credit, and gave a counterexample at the packer's assertion in 28 cycles on the old debt.
+From ``450d478`` on, with the RTL of the release, the same target also proves the FIFO space term by induction,
+``result-credit-proof-fails`` sees each of the three proofs fail on a spoiled copy, and ``make result-source-proof``
+(``9dbf386``) proves the eight-cycle source that these proofs assume.
 
 Outline and pins
 ----------------
@@ -220,8 +222,7 @@ Open
   the specified clocks at either grade; ``make sim-crossing`` and ``make sim-crossing-grade`` catch it.
 - The port-input class at both grades is led by ``res_ready`` into the drain's slot count through ``take``, which is
   the worst setup path at 1.0 GHz.
-- No bench test reaches the packer overrun of the old refund; the proof shows it. The FIFO space term rests on its
-  argument, as its proof gave no answer.
+- No bench test reaches the packer overrun of the old refund; the proof shows it.
 - The stalled-pages test shares the ``backpressure`` run, since the sign-off bench takes twelve runs at most.
 - Global routing leaves 7 gcell edges one track over capacity, which detailed routing clears.
 - Every timing and power figure rests on the typical-only SRAM views and is an estimate.

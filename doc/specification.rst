@@ -87,7 +87,8 @@ bound on the words that the counted beats will take, and a margin of 24 results 
 Write slots are counted as a debt in half words against one a cycle, and the credit holds while the debt is below
 two, so the debt reaches three at most, which the packer's four word buffers hold. Slots that a page leaves unused
 are not returned, since the packer knows them only after the debt has run down. ``make result-credit-proof`` proves
-the buffer and descriptor bounds.
+the buffer, descriptor and FIFO space bounds for beats that reach the result path eight cycles after they issue, as
+``make result-source-proof`` shows that the lanes and the reducer deliver them.
 
 Two page contexts are held, so at most two pages are in the pipeline at once. A context slot, and the term set of
 the same index, is reused only after the result path has retired the page that used it.

@@ -153,7 +153,9 @@ repository confirmed, since brought in as ``make result-source-proof`` in ``9dbf
 came back from the packer about ten cycles after the page, after its charge had drained, and cancelled the charge
 of five one-beat pages that followed, so a fifth word buffer was needed. The refund was removed (``94cb479``); the buffer proof then passed by
 PDR in 338 s and the page proof by induction, and the cover run reached a debt of three, four buffers and eight
-pages. The space term was kept on its argument; PDR gave no answer in 15 minutes and induction none in 30.
+pages. The space term was kept on its argument; PDR gave no answer in 15 minutes and induction none in 30. Lemmas
+that account for the space count exactly (``npe_result_credit_check.sv``, TERM 3) later made it inductive at depth
+one, and its induction passed in 1,062 s and 1,317 s in two runs on the RTL of ``883c003``.
 
 Both builds ran from synthesis at eight threads in the session folder:
 

@@ -139,12 +139,13 @@ layout runs.
   by 511 rows, release 1.3's width one row taller, so the side pins move north by up to 0.256 um and some change
   between M4 and M6 (integration notes).
 - The result path's credit keeps room for the two beats it has not counted in each of its terms, and unused write
-  slots are no longer returned (RTL freeze section). `make result-credit-proof` proves the packer's buffers and the
-  page descriptors safe under the credit, and `result-credit-proof-fails` sees both proofs fail on spoiled copies.
-  `make result-source-proof` proves the source that the credit proof assumes: the value aligner issues only in the
-  cycle after the credit, and the lanes and the reducer deliver one row beat, with its last flag, eight cycles after
-  each issue. `result-source-proof-fails` sees each of its four assertions fail on a spoiled RTL copy.
-  The FIFO space term is unchanged; its argument is in the specification, and its proof did not finish.
+  slots are no longer returned (RTL freeze section). `make result-credit-proof` proves the packer's buffers, the
+  page descriptors and the FIFO safe under the credit, and `result-credit-proof-fails` sees each of its three proofs
+  fail on a spoiled copy. The FIFO space term is unchanged, and its proof is an induction over lemmas that account
+  for the space count exactly (1,062 s). `make result-source-proof` proves the source that the credit proof
+  assumes: the value aligner issues only in the cycle after the credit, and the lanes and the reducer deliver one
+  row beat, with its last flag, eight cycles after each issue. `result-source-proof-fails` sees each of its four
+  assertions fail on a spoiled RTL copy.
 - The credit mend was laid out by a new run of the flow from synthesis, not by an ECO. The metal-only scripts of
   `flow/change.mk` stay in the tree, outside the build and CI; `flow/released.sha256` now holds the hashes of
   release 1.4's routed block from its release run, so `make change-base` and `make change` run on the layout of
@@ -207,8 +208,10 @@ the figures that moved; [runs/closure_1_3.rst](runs/closure_1_3.rst) the layout 
 - The stalled-pages test runs after the backpressure test inside the `backpressure` run, not as a run of its own,
   because the sign-off bench takes twelve runs at most.
 - No bench test reaches the packer buffer overrun of the old write-slot refund; only the proof of
-  `make result-credit-proof` shows it (a counterexample in 28 cycles on the result path before `94cb479`). The FIFO space term
-  rests on its argument in the specification: its proof gave no answer in 15 minutes of PDR and 30 of induction.
+  `make result-credit-proof` shows it (a counterexample in 28 cycles on the result path before `94cb479`).
+- The space spoil of `result-credit-proof-fails` removes the whole margin of 24 results, because a bounded run did
+  not reach the overrun of a margin of 8 in the time tried. By the argument in the specification a margin of 17 would
+  hold, so the margin of 24 has about 7 results to spare, which no run has measured.
 - The bench's set-and-clear sweep cannot tell which of a set and a clear in one cycle wins; the proof of
   `make inside-checks` shows it. The bench judges the flag's timing by an AHB read launched when the row's result
   shows at the port, which would also pass a set a few cycles after the FIFO push; the bound checker of
