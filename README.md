@@ -238,8 +238,9 @@ the figures that moved; [runs/closure_1_3.rst](runs/closure_1_3.rst) the layout 
 - The value window's beat registers now follow `val_data` whenever `val_ready` is high. A page decoder that toggles
   `val_data` while `val_valid` is low raises dynamic and idle power; the bench holds the data between beats, so its
   workload does not show it.
-- CI took 1,340 s on a clean clone of `372a6dd` with an empty home folder (`ci: 8 passed, 0 failed`), while formal
-  proofs shared the machine, and 20 minutes is the aim. The landing of `b34de75` passed CI in 1,138 s. About
+- CI took 1,314 s on a clean clone of `b365b6c` with an empty home folder and nothing else running
+  (`ci: 8 passed, 0 failed`), and 1,340 s on `372a6dd` while formal proofs shared the machine, so it misses the aim
+  of 20 minutes here. The landing of `b34de75` passed CI in 1,138 s. About
   20 minutes of each function lane is the C++ build of the sign-off bench, whose tests share one process. A process
   per test builds in 91 s with the same output, but the bench is a locked sign-off file and keeps its form
   ([runs/bench_build.rst](runs/bench_build.rst)).
